@@ -6,6 +6,9 @@ RIS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 RIS_BUILD ?= $(RIS_ROOT)/build/ris
 RIS_GRADE ?= $(RIS_ROOT)/build/grade
 RIS_CORES  = 8
+# The detailed router and its antenna rounds run on 12 threads, the count
+# that run 008 used; every other stage on RIS_CORES.
+RIS_THREADS_5_2_route = 12
 
 include $(RIS_ROOT)/flow/config.mk
 
@@ -55,10 +58,12 @@ $(RIS_BUILD)/1_synth.odb: $(RIS_BUILD)/1_synth.stamp
 # OpenROAD stages
 # ============================================================================
 # Each stage reads the database of the stage before it and writes its own.
-RIS_OPENROAD = cd $(RIS_ROOT) && \
+# $(call ris_openroad,THREADS)
+ris_openroad = cd $(RIS_ROOT) && \
                RIS_BUILD=$(RIS_BUILD) RIS_SDC=$(RIS_SDC) RIS_GRADE=$(RIS_GRADE) QT_QPA_PLATFORM=offscreen \
                SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
-               openroad -no_init -no_splash -threads $(RIS_CORES) -exit
+               openroad -no_init -no_splash -threads $(1) -exit
+RIS_OPENROAD = $(call ris_openroad,$(RIS_CORES))
 
 RIS_COMMON = $(RIS_ROOT)/flow/setup.tcl $(RIS_SDC) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 
@@ -69,7 +74,7 @@ $(RIS_BUILD)/$(1).stamp: $(RIS_BUILD)/$(3).odb $(RIS_ROOT)/flow/$(2).tcl $(RIS_C
 
 $(RIS_BUILD)/$(1).odb: $(RIS_BUILD)/$(1).stamp
 	@mkdir -p $(RIS_BUILD)/logs $(RIS_BUILD)/reports
-	$(RIS_OPENROAD) -log $(RIS_BUILD)/logs/$(1).log flow/$(2).tcl
+	$(call ris_openroad,$(or $(RIS_THREADS_$(1)),$(RIS_CORES))) -log $(RIS_BUILD)/logs/$(1).log flow/$(2).tcl
 endef
 
 $(eval $(call ris_stage,2_1_floorplan,floorplan,1_synth))
