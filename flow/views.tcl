@@ -57,8 +57,9 @@ read_spef $views/damavand_ris_$corner.spef
 # ============================================================================
 # The model is written without the driving cells of the constraints, which
 # would count the clock port's driver into every arc. They are applied
-# again afterwards for the constraints view. Note that the timer sets the
-# derates aside while it writes the model, so the model carries none.
+# again afterwards for the constraints view. The timer sets the derates
+# aside while it writes a model, so views_derate.tcl measures each arc with
+# and without them and adds the difference to the written tables.
 set source [open constraints/$mode.sdc]
 set constraints [read $source]
 close $source
@@ -69,7 +70,38 @@ close $stripped
 read_sdc $work/model_${mode}_$corner.sdc
 
 if {$mode eq "func"} {
-  write_timing_model -library_name damavand_ris_$corner $views/damavand_ris_$corner.lib
+  source flow/views_derate.tcl
+  write_sdc -no_timestamp $work/derated_$corner.sdc
+  set written [open $work/derated_$corner.sdc]
+  set text [read $written]
+  close $written
+  set derates [regexp -all -inline -line {^set_timing_derate .*$} $text]
+  if {[llength $derates] == 0} {
+    error "views: the constraints set no derate at $corner"
+  }
+  set refs [views_reference_pins [split $text \n]]
+  set clocks {clk_core pclk}
+  set with [views_measure $refs $clocks]
+  write_timing_model -library_name damavand_ris_$corner $work/model_underated_$corner.lib
+  unset_timing_derate
+  set without [views_measure $refs $clocks]
+  foreach command $derates {
+    eval $command
+  }
+  set offsets [views_offsets $with $without $refs]
+  foreach clock $clocks {
+    foreach key {max_rise min_rise} {
+      puts [format "views %s register clock arrival %s %s with derates %.3f without %.3f ns" $corner $clock $key \
+        [dict get $with clock $clock $key] [dict get $without clock $clock $key]]
+    }
+  }
+  set folded [views_fold $work/model_underated_$corner.lib $views/damavand_ris_$corner.lib $offsets]
+  puts "views $corner derates folded into $folded tables"
+  foreach {port type} {{fe_wdata[122]} setup_rising {sch_cmd[21]} rising_edge {apb_paddr[10]} setup_rising
+                       {apb_prdata[27]} rising_edge clk_core max_clock_tree_path clk_core min_clock_tree_path} {
+    puts [format "views %s derate offset %-14s %-20s rise %+.3f fall %+.3f ns" $corner $port $type \
+      [dict get $offsets $port $type rise] [dict get $offsets $port $type fall]]
+  }
 }
 
 foreach command $drivers {
