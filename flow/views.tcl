@@ -89,6 +89,10 @@ if {$mode eq "func"} {
     eval $command
   }
   set offsets [views_offsets $with $without $refs]
+  dict for {pin sides} [dict get $with ref] {
+    puts [format "views %s reference arrival without driving cells, with derates: late %.3f early %.3f ns at %s" \
+      $corner [dict get $sides arrival_max_rise] [dict get $sides arrival_min_rise] $pin]
+  }
   foreach clock $clocks {
     foreach key {max_rise min_rise} {
       puts [format "views %s register clock arrival %s %s with derates %.3f without %.3f ns" $corner $clock $key \
