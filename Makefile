@@ -84,7 +84,9 @@ GDS_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 # Each corner gets its own sessions, func before shift: the func session
 # extracts the corner's SPEF and writes the timing model, and the shift
-# session reads that SPEF for the shift constraints. The sign-off helper
+# session reads that SPEF for the shift constraints. A third session reads
+# the func SDC view alone and writes the port slacks that the integration
+# notes compare with sign-off. The sign-off helper
 # in the constraints cannot replace a port delay within one session, so
 # the two modes are not read into one.
 views: $(RIS_BUILD)/final.gds
@@ -98,6 +100,9 @@ views: $(RIS_BUILD)/final.gds
 	      openroad -no_init -no_splash -threads $(RIS_CORES) -exit \
 	        -log $(RIS_VIEWS)/views_$${mode}_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	  done; \
+	  cd $(RIS_ROOT) && VIEW_CORNER=$$corner RIS_VIEWS=$(RIS_VIEWS) RIS_BUILD=$(RIS_BUILD) RIS_GRADE=$(RIS_GRADE) \
+	    openroad -no_init -no_splash -threads $(RIS_CORES) -exit \
+	      -log $(RIS_VIEWS)/views_sdc_slacks_$$corner.log flow/views_sdc_slacks.tcl > /dev/null || exit 1; \
 	done
 	cp $(RIS_BUILD)/final.gds $(RIS_VIEWS)/damavand_ris.gds
 	cp grade/grade.py $(RIS_VIEWS)/

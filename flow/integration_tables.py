@@ -13,7 +13,8 @@
 # The clock figures are sign-off's sink arrivals, each midway between the
 # early and late arrival of a register; the port registers are those that
 # the slow corner's audit lists. The reference arrivals are those
-# written into the head of each func SDC view.
+# written into the head of each func SDC view. The SDC views' slacks are
+# those that flow/views_sdc_slacks.tcl writes for each corner.
 #
 # A sign-off setup figure is the arc that the slack implies: the period
 # less the setup uncertainty, the external delay, the late reference
@@ -72,7 +73,7 @@ def interpolate(xs, ys, x):
 
 def read_signoff(path):
     fig = {"period": {}, "uncertainty": {}, "delay": {}, "load": {},
-           "in_slack": {}, "out_slack": {}, "sink": {}, "clock_of": {}}
+           "in_slack": {}, "out_slack": {}, "sink": {}, "clock_of": {}, "port_slack": {}}
     for line in Path(path).read_text().splitlines():
         f = line.split("\t")
         if f[0] == "clock":
@@ -91,6 +92,10 @@ def read_signoff(path):
             fig["in_slack"][f[6]] = min(float(f[4]), fig["in_slack"].get(f[6], float("inf")))
         elif f[0] == "slack" and f[1] == "max" and f[2] == "output setup":
             fig["out_slack"][f[5]] = min(float(f[4]), fig["out_slack"].get(f[5], float("inf")))
+        if f[0] == "slack" and f[2] in ("setup", "hold", "output setup", "output hold"):
+            port = f[5] if f[2].startswith("output") else f[6]
+            key = (port, f[1])
+            fig["port_slack"][key] = min(float(f[4]), fig["port_slack"].get(key, float("inf")))
     return fig
 
 
@@ -183,6 +188,28 @@ def arrival_table(views):
     return "\n".join(lines + [rule, ""])
 
 
+def slack_table(views, timing):
+    """Port slacks under the func SDC views beside sign-off's (views_sdc_slacks.tcl)."""
+    rule = "=============  ==============  =====  ========  ========  =========="
+    lines = [rule, "Corner         Port            Check  View      Sign-off  Difference", rule]
+    for corner in CORNERS:
+        fig = read_signoff(timing / corner / "sta.tsv")
+        found = 0
+        for line in (views / f"sdc_slacks_{corner}.txt").read_text().splitlines():
+            f = line.split("\t")
+            if len(f) != 4 or f[0] != "slack" or f[2] not in ("max", "min"):
+                raise Missing(f"an unparsed line in sdc_slacks_{corner}.txt: {line}")
+            view = float(f[3])
+            signoff = get(fig["port_slack"], (f[1], f[2]), "sign-off slack")
+            check = "setup" if f[2] == "max" else "hold"
+            lines.append(f"{corner:<13}  {f[1]:<14}  {check:<5}  {view:8.4f}  {signoff:8.4f}  "
+                         f"{round(view - signoff, 4) + 0.0:+10.4f}")
+            found += 1
+        if found != 2 * len(PATHS):
+            raise Missing(f"{2 * len(PATHS)} slacks in sdc_slacks_{corner}.txt, found {found}")
+    return "\n".join(lines + [rule, ""])
+
+
 def table(corner, entries):
     width = max(len(e[0]) for e in entries)
     rule = f"{'=' * width}  =====  ========  =========="
@@ -201,6 +228,7 @@ def main(argv):
     try:
         text = ["Clock arrivals (section 3)", "", clock_table(timing),
                 "Reference arrivals (section 4)", "", arrival_table(views),
+                "SDC views against sign-off (section 13.1)", "", slack_table(views, timing),
                 "Timing models (section 13.2)", ""]
         text += [table(c, rows(c, views, timing)) for c in CORNERS]
     except (Missing, OSError, ValueError, IndexError, KeyError) as error:

@@ -16,6 +16,7 @@ def build(tmp_path, lib_text=None):
         lib = lib_text if lib_text is not None else (CASE / "model.lib").read_text()
         (views / f"damavand_ris_{corner}.lib").write_text(lib)
         shutil.copy(CASE / "view.sdc", views / f"damavand_ris_func_{corner}.sdc")
+        shutil.copy(CASE / "sdc_slacks.txt", views / f"sdc_slacks_{corner}.txt")
         (timing / corner).mkdir(parents=True)
         shutil.copy(CASE / "sta.tsv", timing / corner / "sta.tsv")
     shutil.copy(CASE / "audit.tsv", timing / CORNERS[0] / "audit.tsv")
@@ -35,6 +36,8 @@ def test_figures(tmp_path):
     assert rows["scheduler clock-to-output (sch_cmd[21])"] == ["5.100", "9.633", "-4.533"]
     assert rows["APB input setup (apb_paddr[10])"] == ["1.200", "1.800", "-0.600"]
     assert rows["APB clock-to-output (apb_prdata[27])"] == ["2.200", "4.800", "-2.600"]
+    assert "ss_100C_1v60   fe_wdata[122]   setup    3.5000    3.5000     +0.0000" in lines
+    assert "ff_n40C_1v95   apb_prdata[27]  hold     0.9500    0.9000     +0.0500" in lines
     tree = {l.split("  ")[0]: l.split()[-3:] for l in lines if l.startswith("clk_core to")}
     assert tree["clk_core to port registers, earliest"] == ["2.000", "3.600", "-1.600"]
     assert tree["clk_core to port registers, latest"] == ["4.000", "4.100", "-0.100"]
@@ -45,3 +48,14 @@ def test_missing_arc_fails(tmp_path):
     run = build(tmp_path, lib)
     assert run.returncode != 0
     assert "setup arc of ('fe_wdata[122]', 'setup_rising')" in run.stderr
+
+
+def test_unparsed_slack_line_fails(tmp_path):
+    run = build(tmp_path)
+    assert run.returncode == 0, run.stderr
+    (tmp_path / "views" / "sdc_slacks_tt_025C_1v80.txt").write_text("slack fe_wdata[122] max\n")
+    rerun = subprocess.run([sys.executable, str(ROOT / "flow" / "integration_tables.py"),
+                            str(tmp_path / "views"), str(tmp_path / "timing")],
+                           capture_output=True, text=True)
+    assert rerun.returncode != 0
+    assert "unparsed line in sdc_slacks_tt_025C_1v80.txt" in rerun.stderr
