@@ -110,11 +110,13 @@ views: $(RIS_BUILD)/final.gds
 	grep -Eq '^trunk (PASS|FAIL)$$' $(REPORT_DIR)/trunk.txt
 	cp $(REPORT_DIR)/trunk.txt $(RIS_VIEWS)/trunk.txt
 
-# The tables of the integration notes (sections 3, 4 and 13.2) from the views
-# and the last whole sign-off run's timing.
+# The tables of the integration notes (sections 3, 4, 13.1 and 13.2) from the
+# views and the last whole sign-off run's timing, written into
+# doc/integration.rst and beside the views.
 .PHONY: integration-tables
 integration-tables:
-	set -o pipefail; $(PYTHON) flow/integration_tables.py $(RIS_VIEWS) build/signoff/ris/timing/func \
+	set -o pipefail; $(PYTHON) flow/integration_tables.py --update doc/integration.rst \
+	  $(RIS_VIEWS) build/signoff/ris/timing/func \
 	  | tee $(RIS_VIEWS)/integration_tables.rst
 
 # Passes only when the read-back fails on the emptied SRAM.

@@ -42,22 +42,27 @@ that the top could use without coupling to the block's nets, and the top must ro
 3 Clocks
 ========
 
-The clk_core insertion delay to every flip-flop and macro clock pin of the block is held within 4.0 ns.
-The clock arrival at the block's registers on the routed layout of run 007 is given below, from the
-sign-off timing of that run with the inputs driven by sky130_fd_sc_hd__buf_2. Each figure is midway
+The Damavand-RIS Specification holds the clk_core insertion delay to every flip-flop and macro clock
+pin within 4.0 ns at ss_100C_1v60 with derates; the routed layout does not meet it yet (signoff/pending,
+insertion_report). The clock arrival at the block's registers on the routed layout of run 008 is given
+below, from the sign-off timing of that run with the inputs driven by sky130_fd_sc_hd__buf_2. Each figure is midway
 between the early and late arrival of a register, and the mean is taken over every register of the
 clock.
+
+.. table clocks
 
 =============  ========  ==================  =========  ================
 Corner         Clock     Range (ns)          Mean (ns)  Port registers
 =============  ========  ==================  =========  ================
-ss_100C_1v60   clk_core  2.679 to 3.970      3.498      2.679 to 3.677
-ss_100C_1v60   pclk      1.136 to 1.285      1.196      1.137 to 1.285
-tt_025C_1v80   clk_core  1.467 to 2.127      1.893      1.467 to 2.002
-tt_025C_1v80   pclk      0.626 to 0.719      0.660      0.626 to 0.719
-ff_n40C_1v95   clk_core  0.993 to 1.401      1.258      0.993 to 1.334
-ff_n40C_1v95   pclk      0.424 to 0.491      0.448      0.424 to 0.491
+ss_100C_1v60   clk_core  3.381 to 4.662          3.894  3.425 to 4.662
+ss_100C_1v60   pclk      0.862 to 0.884          0.874  0.863 to 0.884
+tt_025C_1v80   clk_core  1.843 to 2.546          2.119  1.864 to 2.546
+tt_025C_1v80   pclk      0.482 to 0.496          0.490  0.482 to 0.495
+ff_n40C_1v95   clk_core  1.222 to 1.674          1.386  1.240 to 1.674
+ff_n40C_1v95   pclk      0.330 to 0.340          0.336  0.330 to 0.340
 =============  ========  ==================  =========  ================
+
+.. end clocks
 
 The controller top must balance the clock to the front end's and the scheduler's port registers
 against the block's insertion delay, because any difference adds directly to the port paths. pclk is
@@ -79,15 +84,19 @@ top, from the pin to the capture register with its setup time, may take up to th
 minimum of 0.0 ns leaves the capture register's hold time to the top. Sign-off counts these delays from one register of
 each clock that lies nearest the mean, at its late arrival for setup and its early arrival for hold.
 The SDC views carry them as plain numbers, with that arrival added to each input delay and taken from
-each output delay. The arrivals of run 007 are given below.
+each output delay. The arrivals of run 008, as the func SDC views write them, are given below.
+
+.. table arrivals
 
 =============  =====================  =====================
 Corner         clk_core late, early   pclk late, early
 =============  =====================  =====================
-ss_100C_1v60   3.749, 3.247 ns        1.281, 1.111 ns
-tt_025C_1v80   1.988, 1.799 ns        0.693, 0.627 ns
-ff_n40C_1v95   1.321, 1.195 ns        0.471, 0.426 ns
+ss_100C_1v60   4.167, 3.622 ns        0.937, 0.812 ns
+tt_025C_1v80   2.225, 2.013 ns        0.514, 0.465 ns
+ff_n40C_1v95   1.455, 1.316 ns        0.353, 0.319 ns
 =============  =====================  =====================
+
+.. end arrivals
 
 pwr_good, rst_core_n, presetn and the scan data ports in the functional mode are asynchronous to the
 block. Each enters a synchronizer or carries nothing, and is bounded at 10 ns to its first register.
@@ -358,10 +367,42 @@ technology LEF gives via3 and via4 a small fraction of them.
 
 The SDC views need no sign-off installation. They hold the clocks, uncertainties, case analysis,
 derates, driving cells, loads, exceptions and port delays of each mode as written by the timer, with
-the clock arrival of section 4 added to each input delay and taken from each output delay. Read
-without the sign-off installation, the func SDC of each corner gave the sign-off slacks of run 007
-within 1 ps on the setup and hold paths of fe_wdata[122], sch_cmd[21], apb_paddr[10] and
-apb_prdata[27].
+the clock arrival of section 4 added to each input delay and taken from each output delay. make views
+reads each corner's func SDC view alone with the corner's SPEF view (flow/views_sdc_slacks.tcl), and
+the table below sets the setup and hold slacks through four ports beside the sign-off run's.
+
+.. table sdc
+
+=============  ==============  =====  ========  ========  ==========
+Corner         Port            Check  View      Sign-off  Difference
+=============  ==============  =====  ========  ========  ==========
+ss_100C_1v60   fe_wdata[122]   setup    4.1004    4.1004     +0.0000
+ss_100C_1v60   fe_wdata[122]   hold     1.2894    1.2894     +0.0000
+ss_100C_1v60   sch_cmd[21]     setup    6.6345    6.6345     +0.0000
+ss_100C_1v60   sch_cmd[21]     hold     0.7125    0.7125     +0.0000
+ss_100C_1v60   apb_paddr[10]   setup   20.6571   20.6571     +0.0000
+ss_100C_1v60   apb_paddr[10]   hold     1.2282    1.2282     +0.0000
+ss_100C_1v60   apb_prdata[27]  setup   21.5924   21.5924     +0.0000
+ss_100C_1v60   apb_prdata[27]  hold     0.9282    0.9281     +0.0001
+tt_025C_1v80   fe_wdata[122]   setup    5.5021    5.5021     +0.0000
+tt_025C_1v80   fe_wdata[122]   hold     0.8050    0.8050     +0.0000
+tt_025C_1v80   sch_cmd[21]     setup    7.1519    7.1519     +0.0000
+tt_025C_1v80   sch_cmd[21]     hold     0.3511    0.3511     +0.0000
+tt_025C_1v80   apb_paddr[10]   setup   21.8150   21.8150     +0.0000
+tt_025C_1v80   apb_paddr[10]   hold     0.6071    0.6071     +0.0000
+tt_025C_1v80   apb_prdata[27]  setup   22.2275   22.2275     +0.0000
+tt_025C_1v80   apb_prdata[27]  hold     0.4445    0.4445     +0.0000
+ff_n40C_1v95   fe_wdata[122]   setup    6.0100    6.0100     +0.0000
+ff_n40C_1v95   fe_wdata[122]   hold     0.4854    0.4854     +0.0000
+ff_n40C_1v95   sch_cmd[21]     setup    7.3098    7.3098     +0.0000
+ff_n40C_1v95   sch_cmd[21]     hold     0.2261    0.2261     +0.0000
+ff_n40C_1v95   apb_paddr[10]   setup   22.1629   22.1629     +0.0000
+ff_n40C_1v95   apb_paddr[10]   hold     0.3922    0.3922     +0.0000
+ff_n40C_1v95   apb_prdata[27]  setup   22.4340   22.4340     +0.0000
+ff_n40C_1v95   apb_prdata[27]  hold     0.2642    0.2642     +0.0000
+=============  ==============  =====  ========  ========  ==========
+
+.. end sdc
 
 13.2 Timing models
 ------------------
@@ -369,29 +410,41 @@ apb_prdata[27].
 Each timing model is written from the functional constraints at one corner without the driving cells,
 which would otherwise count the clock port's driver into every arc. The model holds setup and hold
 arcs from each input to its clock, clock-to-output arcs indexed by the output load, and the minimum
-and maximum clock tree path of each clock to the registers at the ports. The setup and hold arcs are
-single values at an ideal input transition. The timer sets the constraints' derates aside while it
-builds a model, so the models carry no derate, also not the aging derate at ss_100C_1v60. The top must
-apply the derates of the Damavand-RIS Specification, section 13.2, to the block's instance.
+and maximum clock tree path of each clock, which are the earliest and latest clock arrival over all
+the clock's registers. The setup and hold arcs are single values at an ideal input transition.
 
-The tables below set the main arcs of each model beside the same paths in the sign-off timing of
-run 007. A sign-off setup figure is the arc that its slack implies, which is the period less the
-uncertainty, the external delay, the late reference arrival of section 4 and the slack. A
-clock-to-output figure is found from the same terms. The clock tree figures of sign-off are midway
-between early and late, and those of the model are its minimum and maximum clock tree paths. All
-figures are from run 007's database and will be regenerated with the views of a later run.
+The timer sets the constraints' derates aside while it writes a model. The views session therefore
+measures every arc twice, with the derates of the constraints and without them, and adds the
+difference to the written tables (flow/views_derate.tcl): a setup arc takes the late derates on its
+data and the early ones on its capture clock, a hold arc the opposite, a clock-to-output arc the late
+derates, and the clock tree paths the late (maximum) and early (minimum) derates. The ss_100C_1v60
+model so carries the aging derate and the OCV derates, and the other two the OCV derates. A
+clock-to-output table gets the difference at the constraints' 10 fF load at every load index. The top
+must not derate the block's instance again.
+
+The tables below set the main arcs of each model beside the same paths in the sign-off timing of the
+same database, as flow/integration_tables.py writes them (make integration-tables). The tables of
+sections 3, 4, 13.1 and 13.2 are written by that script, here from run 008's database and sign-off
+run. A sign-off setup
+figure is the arc that its slack implies, which is the period less the setup uncertainty, the external
+delay, the late reference arrival of section 4 and the slack. A clock-to-output figure is the period
+less the uncertainty and the external delay, plus the late reference arrival, less the slack. The
+clock tree figures of sign-off are the earliest and latest arrival at the port registers, each midway
+between early and late.
+
+.. table models
 
 The figures at ss_100C_1v60 are given below (ns).
 
 =======================================  =====  ========  ==========
 Path                                     Model  Sign-off  Difference
 =======================================  =====  ========  ==========
-front-end input setup (fe_wdata[122])    1.735     2.773      -1.038
-scheduler clock-to-output (sch_cmd[21])  5.625     6.347      -0.722
-APB input setup (apb_paddr[10])          0.865     1.032      -0.167
-APB clock-to-output (apb_prdata[27])     2.281     2.599      -0.318
-clk_core to port registers, earliest     2.324     2.679      -0.355
-clk_core to port registers, latest       3.691     3.677      +0.014
+front-end input setup (fe_wdata[122])    -1.253    -1.334      +0.081
+scheduler clock-to-output (sch_cmd[21])  4.997     5.166      -0.169
+APB input setup (apb_paddr[10])          1.249     1.206      +0.043
+APB clock-to-output (apb_prdata[27])     2.048     2.145      -0.097
+clk_core to port registers, earliest     2.817     3.425      -0.608
+clk_core to port registers, latest       4.795     4.662      +0.133
 =======================================  =====  ========  ==========
 
 The figures at tt_025C_1v80 are given below (ns).
@@ -399,12 +452,12 @@ The figures at tt_025C_1v80 are given below (ns).
 =======================================  =====  ========  ==========
 Path                                     Model  Sign-off  Difference
 =======================================  =====  ========  ==========
-front-end input setup (fe_wdata[122])    0.807     1.245      -0.438
-scheduler clock-to-output (sch_cmd[21])  3.040     3.280      -0.240
-APB input setup (apb_paddr[10])          0.330     0.376      -0.046
-APB clock-to-output (apb_prdata[27])     1.210     1.318      -0.108
-clk_core to port registers, earliest     1.301     1.467      -0.166
-clk_core to port registers, latest       2.024     2.002      +0.022
+front-end input setup (fe_wdata[122])    -0.747    -0.794      +0.047
+scheduler clock-to-output (sch_cmd[21])  2.616     2.706      -0.090
+APB input setup (apb_paddr[10])          0.496     0.471      +0.025
+APB clock-to-output (apb_prdata[27])     1.037     1.086      -0.050
+clk_core to port registers, earliest     1.582     1.864      -0.282
+clk_core to port registers, latest       2.566     2.546      +0.020
 =======================================  =====  ========  ==========
 
 The figures at ff_n40C_1v95 are given below (ns).
@@ -412,25 +465,26 @@ The figures at ff_n40C_1v95 are given below (ns).
 =======================================  =====  ========  ==========
 Path                                     Model  Sign-off  Difference
 =======================================  =====  ========  ==========
-front-end input setup (fe_wdata[122])    0.374     0.641      -0.267
-scheduler clock-to-output (sch_cmd[21])  1.965     2.121      -0.156
-APB input setup (apb_paddr[10])          0.190     0.218      -0.028
-APB clock-to-output (apb_prdata[27])     0.795     0.866      -0.071
-clk_core to port registers, earliest     0.888     0.993      -0.105
-clk_core to port registers, latest       1.332     1.334      -0.002
+front-end input setup (fe_wdata[122])    -0.501    -0.532      +0.031
+scheduler clock-to-output (sch_cmd[21])  1.719     1.778      -0.059
+APB input setup (apb_paddr[10])          0.302     0.284      +0.018
+APB clock-to-output (apb_prdata[27])     0.686     0.719      -0.033
+clk_core to port registers, earliest     1.021     1.240      -0.219
+clk_core to port registers, latest       1.685     1.674      +0.011
 =======================================  =====  ========  ==========
 
-The models are optimistic at every corner, and most at the slow corner, for three reasons. The model
-has no derate, where sign-off applies 1.10 late on cells and 1.05 on nets at ss_100C_1v60, 1.05 at
-the other corners, and 0.95 early. It has an ideal transition at the input pins, where sign-off has
-the buf_2 driver, whose slow edge into the pin's load (75 fF at fe_wdata[122], up to 150 fF at
-rtap_data[85]) also slows the first stage inside the block. It has no driver on the clock pins
-either, which in sign-off adds about 0.2 ns to every clock arrival at ss_100C_1v60. The front-end
-inputs differ most, because each drives a long wire through a chain of buffers. The latest clock tree
-path agrees within 25 ps only because the missing derate and clock driver offset the difference
-between a late and a midway figure. The top computes its own driver's delay into the pin capacitance,
-but not the slower edge inside the block, so it must allow at least the differences in these tables
-as margin on the port paths.
+.. end models
+
+The models and sign-off differ for three reasons. Sign-off drives the clock pins with buf_2, which
+adds 0.197 ns to the late clk_core arrival at ss_100C_1v60 in run 008, while the model counts from
+the clock pin and leaves the top's own clock driver to the top. A sign-off input setup figure therefore has a later
+capture clock (a smaller arc), and a clock-to-output figure a later launch (a larger arc). Sign-off
+also drives the inputs with buf_2, whose slower edge into the pin's load slows the first stage inside
+the block, where the model has an ideal edge. The model's clock tree paths cover every register of the
+clock with the early or late derate, and sign-off's port-register figures only the port registers at
+the midway arrival, so the model's earliest path lies well before sign-off's. The top computes its own
+drivers' delays, but not the slower edge inside the block, so it must allow at least the differences
+in these tables as margin on the port paths.
 
 14 Estimates
 ============
@@ -438,8 +492,8 @@ as margin on the port paths.
 The following figures in these notes and in the views rest on assumptions and are estimates:
 
 * Every path to or from an SRAM macro, because the macro has a typical-corner timing model only.
-  Sign-off takes it at its typical delays with the derates of the constraints (1.15 late and 0.90
-  early at ss_100C_1v60), and the timing models take it at its typical delays alone.
+  Sign-off and the timing models take it at its typical delays with the derates of the constraints
+  (1.15 late and 0.90 early at ss_100C_1v60).
 * The IR drop of section 5, which assumes 5 mW for each SRAM macro.
-* The clock arrivals and arcs of sections 3, 4 and 13, which are those of run 007's database and
+* The clock arrivals and arcs of sections 3, 4 and 13, which are those of run 008's database and
   change with the next routed database.

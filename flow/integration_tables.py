@@ -8,7 +8,11 @@
 # arcs of the timing model beside the same paths in the sign-off timing of
 # the func mode (section 13.2).
 #
-#   integration_tables.py VIEWS_DIR SIGNOFF_TIMING_FUNC_DIR
+#   integration_tables.py [--update RST] VIEWS_DIR SIGNOFF_TIMING_FUNC_DIR
+#
+# With --update, each table replaces the lines between the comments
+# '.. table NAME' and '.. end NAME' of the file (clocks, arrivals, sdc,
+# models), which the integration notes carry.
 #
 # The clock figures are sign-off's sink arrivals, each midway between the
 # early and late arrival of a register; the port registers are those that
@@ -221,19 +225,36 @@ def table(corner, entries):
     return "\n".join(lines)
 
 
+def update(path, blocks):
+    """Replaces each block between '.. table NAME' and '.. end NAME' in an rst file."""
+    text = Path(path).read_text()
+    for name, body in blocks.items():
+        pattern = re.compile(rf"(^\.\. table {name}\n\n).*?(^\.\. end {name}$)", re.S | re.M)
+        if not pattern.search(text):
+            raise Missing(f"block {name} in {path}")
+        text = pattern.sub(lambda m: m.group(1) + body + "\n" + m.group(2), text)
+    Path(path).write_text(text)
+
+
 def main(argv):
-    if len(argv) != 3:
-        sys.exit("usage: integration_tables.py VIEWS_DIR SIGNOFF_TIMING_FUNC_DIR")
-    views, timing = Path(argv[1]), Path(argv[2])
+    args = argv[1:]
+    target = None
+    if len(args) == 4 and args[0] == "--update":
+        target, args = args[1], args[2:]
+    if len(args) != 2:
+        sys.exit("usage: integration_tables.py [--update RST] VIEWS_DIR SIGNOFF_TIMING_FUNC_DIR")
+    views, timing = Path(args[0]), Path(args[1])
     try:
-        text = ["Clock arrivals (section 3)", "", clock_table(timing),
-                "Reference arrivals (section 4)", "", arrival_table(views),
-                "SDC views against sign-off (section 13.1)", "", slack_table(views, timing),
-                "Timing models (section 13.2)", ""]
-        text += [table(c, rows(c, views, timing)) for c in CORNERS]
+        blocks = {"clocks": clock_table(timing), "arrivals": arrival_table(views),
+                  "sdc": slack_table(views, timing),
+                  "models": "\n".join(table(c, rows(c, views, timing)) for c in CORNERS)}
+        if target:
+            update(target, blocks)
     except (Missing, OSError, ValueError, IndexError, KeyError) as error:
         sys.exit(f"integration_tables: {error}")
-    print("\n".join(text), end="")
+    titles = {"clocks": "Clock arrivals (section 3)", "arrivals": "Reference arrivals (section 4)",
+              "sdc": "SDC views against sign-off (section 13.1)", "models": "Timing models (section 13.2)"}
+    print("\n".join(f"{titles[k]}\n\n{v}" for k, v in blocks.items()), end="")
 
 
 if __name__ == "__main__":

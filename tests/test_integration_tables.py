@@ -59,3 +59,20 @@ def test_unparsed_slack_line_fails(tmp_path):
                            capture_output=True, text=True)
     assert rerun.returncode != 0
     assert "unparsed line in sdc_slacks_tt_025C_1v80.txt" in rerun.stderr
+
+
+def test_update_replaces_blocks(tmp_path):
+    run = build(tmp_path)
+    assert run.returncode == 0, run.stderr
+    names = ("clocks", "arrivals", "sdc", "models")
+    rst = tmp_path / "notes.rst"
+    rst.write_text("".join(f"Text.\n\n.. table {n}\n\nold\n.. end {n}\n\n" for n in names))
+    args = [sys.executable, str(ROOT / "flow" / "integration_tables.py"), "--update", str(rst),
+            str(tmp_path / "views"), str(tmp_path / "timing")]
+    assert subprocess.run(args, capture_output=True, text=True).returncode == 0
+    text = rst.read_text()
+    assert "\nold\n" not in text and text.count("Text.") == 4
+    assert "tt_025C_1v80   4.000, 3.500 ns        1.000, 0.800 ns" in text
+    rst.write_text(text.replace(".. end sdc", ".. stop sdc"))
+    failed = subprocess.run(args, capture_output=True, text=True)
+    assert failed.returncode != 0 and "block sdc" in failed.stderr
