@@ -35,9 +35,12 @@ order to avoid crossing (slices 0 to 3 at the north end, the command and control
 slices 4 to 8 at the south end). The north span is set by the scan pins, which are spread over the
 edge beside their chains. The APB pins lie between x = 1,614.8 um and 1,791.5 um.
 
-The abstract obstructs every layer from li1 to met5 over the whole outline. The block routes signals
-on met1 to met4 and carries its power straps and clock trunks on met5, so no layer has free tracks
-that the top could use without coupling to the block's nets, and the top must route around the block.
+The abstract obstructs every layer from li1 to met5 over the whole outline: the top routes nothing
+over the block and must route around it. The block routes signals on met1 to met4 and carries its
+power straps and clock trunks on met5, so no layer has free tracks that the top could use without
+coupling to the block's nets. The routed layout also has some signal wire on met5, which the
+specification keeps to the grid and trunks (an open item of signoff/pending, layers_report); the
+obstruction covers it as well.
 
 3 Clocks
 ========
@@ -475,16 +478,17 @@ clk_core to port registers, latest       1.685     1.674      +0.011
 
 .. end models
 
-The models and sign-off differ for three reasons. Sign-off drives the clock pins with buf_2, which
-adds 0.197 ns to the late clk_core arrival at ss_100C_1v60 in run 008, while the model counts from
-the clock pin and leaves the top's own clock driver to the top. A sign-off input setup figure therefore has a later
-capture clock (a smaller arc), and a clock-to-output figure a later launch (a larger arc). Sign-off
-also drives the inputs with buf_2, whose slower edge into the pin's load slows the first stage inside
-the block, where the model has an ideal edge. The model's clock tree paths cover every register of the
-clock with the early or late derate, and sign-off's port-register figures only the port registers at
-the midway arrival, so the model's earliest path lies well before sign-off's. The top computes its own
-drivers' delays, but not the slower edge inside the block, so it must allow at least the differences
-in these tables as margin on the port paths.
+Three sources of the differences are known; the common clock path credit that sign-off takes (clock
+reconvergence pessimism) may add to them, and its share was not separated. Sign-off drives the clock
+pins with buf_2, which adds 0.197 ns to the late clk_core arrival at ss_100C_1v60 in run 008, while the
+model counts from the clock pin and leaves the top's own clock driver to the top. A sign-off input
+setup figure therefore has a later capture clock (a smaller arc), and a clock-to-output figure a later
+launch (a larger arc). Sign-off also drives the inputs with buf_2, whose slower edge into the pin's
+load slows the first stage inside the block, where the model has an ideal edge. The model's clock tree
+paths cover every register of the clock with the early or late derate, and sign-off's port-register
+figures only the port registers at the midway arrival, so the model's earliest path lies well before
+sign-off's. The top computes its own drivers' delays, but not the slower edge inside the block, so it
+must allow at least the differences in these tables as margin on the port paths.
 
 14 Estimates
 ============
