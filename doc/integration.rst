@@ -47,7 +47,7 @@ obstruction covers it as well.
 
 The Damavand-RIS Specification holds the clk_core insertion delay to every flip-flop and macro clock
 pin within 4.0 ns at ss_100C_1v60 with derates; the routed layout does not meet it yet (signoff/pending,
-insertion_report). The clock arrival at the block's registers on the routed layout of run 008 is given
+insertion_report). The clock arrival at the block's registers on the routed layout of run 009 is given
 below, from the sign-off timing of that run with the inputs driven by sky130_fd_sc_hd__buf_2. Each figure is midway
 between the early and late arrival of a register, and the mean is taken over every register of the
 clock.
@@ -87,7 +87,7 @@ top, from the pin to the capture register with its setup time, may take up to th
 minimum of 0.0 ns leaves the capture register's hold time to the top. Sign-off counts these delays from one register of
 each clock that lies nearest the mean, at its late arrival for setup and its early arrival for hold.
 The SDC views carry them as plain numbers, with that arrival added to each input delay and taken from
-each output delay. The arrivals of run 008, as the func SDC views write them, are given below.
+each output delay. The arrivals of run 009, as the func SDC views write them, are given below.
 
 .. table arrivals
 
@@ -119,7 +119,7 @@ The block takes 1.5% per rail (27 mV at 1.80 V) from the feed points to its cell
 controller top must hold its own drop, from its supply to the feed points at both ends of every met5
 strap, within the other 1.5%. The block's analysis assumes 5 mW per SRAM macro, 50 mW for the ten,
 and the logic power from the switching activity of the sustained workload run. On the routed layout of
-run 007 the block's drop is 7.24 mV (0.40%) on VDD and 6.87 mV (0.38%) on VSS at the typical corner,
+run 009 the block's drop is 7.46 mV (0.41%) on VDD and 7.11 mV (0.40%) on VSS at the typical corner,
 which rests on the assumed macro power and is an estimate.
 
 6 Resets
@@ -152,12 +152,14 @@ scan_in[k] and end at scan_out[k], and each lies in one clock domain.
 =====  ========  ==========  ====================================
 Chain  Clock     Flip-flops  Pins (north edge, x)
 =====  ========  ==========  ====================================
-0      clk_core  1,203       one strip of the seven, west to east
-1-6    clk_core  1,204 each  the next strips, 410 um apart
+0      clk_core  1,212       one strip of the seven, west to east
+1-6    clk_core  1,212 or    the next strips, 410 um apart
+                 1,213 each
 7      pclk      139         beside the APB pins
 =====  ========  ==========  ====================================
 
-The counts are those of run 007 (8,566 flip-flops). In shift mode the tester holds test_mode and
+The counts are those that make scan-sim traced and shifted on run 009 (8,628 flip-flops: chains 0 and
+3 hold 1,212, chains 1, 2, 4, 5 and 6 hold 1,213). In shift mode the tester holds test_mode and
 scan_en at 1 and clocks both clk_core and pclk at 20 MHz, with a budget of 20.0 ns on scan_in and
 scan_out counted from the chain's own clock. test_mode makes each reset synchronizer pass its raw
 reset port, so the tester controls every reset directly, and scan_en holds both chip selects of every
@@ -351,17 +353,19 @@ File                                Content
 damavand_ris.gds                    layout with the standard-cell and SRAM layouts merged
 gds_check.txt                       read-back of the GDS against the routed DEF
 damavand_ris.lef                    abstract with pins and obstructions
-damavand_ris_CORNER.lib             timing model of the functional mode at each corner
+damavand_ris_CORNER.lib             derated timing model of the functional mode at each corner
 damavand_ris.v                      Verilog netlist after scan stitching and routing
 damavand_ris_CORNER.spef            parasitics extracted with the corner's own rules
 damavand_ris_MODE_CORNER.sdc        constraints of the func and shift modes at each corner
 grade.py                            the grade script
 trunk.txt                           the clock trunk report of the same database
+sdc_slacks_CORNER.txt               port slacks under the func SDC view alone (section 13.1)
+integration_tables.rst              the tables of sections 3, 4, 13.1 and 13.2 (make integration-tables)
 ==================================  ======================================================================
 
 The GDS read-back fails unless the top cell is damavand_ris alone, every master placed in the DEF is a
-cell of the GDS with shapes, and each is placed as often as in the DEF. For run 007 it found 153
-masters and 412,947 instances, among them the ten SRAM macros with 4,083,009 shapes each.
+cell of the GDS with shapes, and each is placed as often as in the DEF. For run 009 it found 168
+masters and 419,250 instances, among them the ten SRAM macros with 4,083,009 shapes each.
 
 The SPEF of each corner is extracted with the kit's OpenRCX rules for that corner: maximum at
 ss_100C_1v60, nominal at tt_025C_1v80 and minimum at ff_n40C_1v95, the same rules that sign-off uses.
@@ -427,7 +431,7 @@ must not derate the block's instance again.
 
 The tables below set the main arcs of each model beside the same paths in the sign-off timing of the
 same database, as flow/integration_tables.py writes them (make integration-tables). The tables of
-sections 3, 4, 13.1 and 13.2 are written by that script, here from run 008's database and sign-off
+sections 3, 4, 13.1 and 13.2 are written by that script, here from run 009's database and sign-off
 run. A sign-off setup
 figure is the arc that its slack implies, which is the period less the setup uncertainty, the external
 delay, the late reference arrival of section 4 and the slack. A clock-to-output figure is the period
@@ -439,48 +443,48 @@ between early and late.
 
 The figures at ss_100C_1v60 are given below (ns).
 
-=======================================  =====  ========  ==========
-Path                                     Model  Sign-off  Difference
-=======================================  =====  ========  ==========
+=======================================  ======  ========  ==========
+Path                                     Model   Sign-off  Difference
+=======================================  ======  ========  ==========
 front-end input setup (fe_wdata[122])    -1.253    -1.334      +0.081
-scheduler clock-to-output (sch_cmd[21])  4.997     5.166      -0.169
-APB input setup (apb_paddr[10])          1.249     1.206      +0.043
-APB clock-to-output (apb_prdata[27])     2.048     2.145      -0.097
-clk_core to port registers, earliest     2.817     3.425      -0.608
-clk_core to port registers, latest       4.795     4.662      +0.133
-=======================================  =====  ========  ==========
+scheduler clock-to-output (sch_cmd[21])   4.997     5.166      -0.169
+APB input setup (apb_paddr[10])           1.249     1.206      +0.043
+APB clock-to-output (apb_prdata[27])      2.048     2.145      -0.097
+clk_core to port registers, earliest      2.817     3.425      -0.608
+clk_core to port registers, latest        4.795     4.662      +0.133
+=======================================  ======  ========  ==========
 
 The figures at tt_025C_1v80 are given below (ns).
 
-=======================================  =====  ========  ==========
-Path                                     Model  Sign-off  Difference
-=======================================  =====  ========  ==========
+=======================================  ======  ========  ==========
+Path                                     Model   Sign-off  Difference
+=======================================  ======  ========  ==========
 front-end input setup (fe_wdata[122])    -0.747    -0.794      +0.047
-scheduler clock-to-output (sch_cmd[21])  2.616     2.706      -0.090
-APB input setup (apb_paddr[10])          0.496     0.471      +0.025
-APB clock-to-output (apb_prdata[27])     1.037     1.086      -0.050
-clk_core to port registers, earliest     1.582     1.864      -0.282
-clk_core to port registers, latest       2.566     2.546      +0.020
-=======================================  =====  ========  ==========
+scheduler clock-to-output (sch_cmd[21])   2.616     2.706      -0.090
+APB input setup (apb_paddr[10])           0.496     0.471      +0.025
+APB clock-to-output (apb_prdata[27])      1.037     1.086      -0.050
+clk_core to port registers, earliest      1.582     1.864      -0.282
+clk_core to port registers, latest        2.566     2.546      +0.020
+=======================================  ======  ========  ==========
 
 The figures at ff_n40C_1v95 are given below (ns).
 
-=======================================  =====  ========  ==========
-Path                                     Model  Sign-off  Difference
-=======================================  =====  ========  ==========
+=======================================  ======  ========  ==========
+Path                                     Model   Sign-off  Difference
+=======================================  ======  ========  ==========
 front-end input setup (fe_wdata[122])    -0.501    -0.532      +0.031
-scheduler clock-to-output (sch_cmd[21])  1.719     1.778      -0.059
-APB input setup (apb_paddr[10])          0.302     0.284      +0.018
-APB clock-to-output (apb_prdata[27])     0.686     0.719      -0.033
-clk_core to port registers, earliest     1.021     1.240      -0.219
-clk_core to port registers, latest       1.685     1.674      +0.011
-=======================================  =====  ========  ==========
+scheduler clock-to-output (sch_cmd[21])   1.719     1.778      -0.059
+APB input setup (apb_paddr[10])           0.302     0.284      +0.018
+APB clock-to-output (apb_prdata[27])      0.686     0.719      -0.033
+clk_core to port registers, earliest      1.021     1.240      -0.219
+clk_core to port registers, latest        1.685     1.674      +0.011
+=======================================  ======  ========  ==========
 
 .. end models
 
 Three sources of the differences are known; the common clock path credit that sign-off takes (clock
 reconvergence pessimism) may add to them, and its share was not separated. Sign-off drives the clock
-pins with buf_2, which adds 0.197 ns to the late clk_core arrival at ss_100C_1v60 in run 008, while the
+pins with buf_2, which adds 0.197 ns to the late clk_core arrival at ss_100C_1v60 in run 009, while the
 model counts from the clock pin and leaves the top's own clock driver to the top. A sign-off input
 setup figure therefore has a later capture clock (a smaller arc), and a clock-to-output figure a later
 launch (a larger arc). Sign-off also drives the inputs with buf_2, whose slower edge into the pin's
@@ -499,5 +503,5 @@ The following figures in these notes and in the views rest on assumptions and ar
   Sign-off and the timing models take it at its typical delays with the derates of the constraints
   (1.15 late and 0.90 early at ss_100C_1v60).
 * The IR drop of section 5, which assumes 5 mW for each SRAM macro.
-* The clock arrivals and arcs of sections 3, 4 and 13, which are those of run 008's database and
-  change with the next routed database.
+* The clock arrivals and arcs of sections 3, 4 and 13, which are those of run 009's database, the
+  released one.

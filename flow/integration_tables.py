@@ -216,11 +216,11 @@ def slack_table(views, timing):
 
 def table(corner, entries):
     width = max(len(e[0]) for e in entries)
-    rule = f"{'=' * width}  =====  ========  =========="
+    rule = f"{'=' * width}  ======  ========  =========="
     lines = [f"The figures at {corner} are given below (ns).", "", rule,
-             f"{'Path':<{width}}  Model  Sign-off  Difference", rule]
+             f"{'Path':<{width}}  Model   Sign-off  Difference", rule]
     for label, model, signoff in entries:
-        lines.append(f"{label:<{width}}  {model:5.3f}  {signoff:8.3f}  {model - signoff:+10.3f}")
+        lines.append(f"{label:<{width}}  {model:6.3f}  {signoff:8.3f}  {model - signoff:+10.3f}")
     lines += [rule, ""]
     return "\n".join(lines)
 
