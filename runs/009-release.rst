@@ -70,7 +70,8 @@ Views
 ``make views`` wrote the GDS read-back, abstract, netlist, the derated timing model and SPEF of each
 corner, the SDC of each mode and corner, the grade script and the trunk report from run 009's
 database. ``make integration-tables`` wrote the tables of doc/integration.rst sections 3, 4, 13.1 and
-13.2 from the views and run 009's sign-off timing.
+13.2 from the views and run 009's sign-off timing. The model table's first number column was then
+widened so that negative arcs fit, and the tables were written again from the same files.
 
 The GDS read-back passed (168 masters, 419,250 instances, the ten SRAMs with 4,083,009 shapes each).
 Under the func SDC views alone, the setup and hold slacks through fe_wdata[122], sch_cmd[21],

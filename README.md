@@ -15,7 +15,7 @@ integration notes are in doc/integration.rst.
 
 ![Routed design](doc/layout_routed.png)
 
-The picture shows the routed design of run 008: the north macro row with write-data slices 0 to 3
+The picture shows the routed design of run 009, the released database: the north macro row with write-data slices 0 to 3
 and the queue macro, the south row with slices 4 to 8, and the logic in the central band.
 
 ## Status
@@ -35,9 +35,11 @@ the next copy's entries.
 | die | 2,872.24 um | 1,795.20 um | 5,156,245 um2 |
 | core | 2,852.00 um | 1,773.44 um | 5,057,851 um2 |
 
-The design is not signed off. Run 008 (runs/008-closure-pass.rst) routed, filled and signed off the block with 0 router, DRC and LVS markers. Run 007 took the frozen RTL (commit 6e50f56) through clock tree,
-routing, fill and GDS and ran the whole sign-off on it; every miss stands in signoff/pending with its
-figure. The table below gives each target of the specification against its measured result.
+Release 1.0 is not signed off: the release run (run 009, runs/009-release.rst) ends in SIGNOFF OPEN,
+with the antenna, slack, clocks and electrical checks open, and four of the project's own checks fail.
+The views ship from that run's routed database, the best routed database so far, which has 0 router
+markers, 0 DRC and 0 LVS errors. Every miss stands in signoff/pending with its figure. The table below
+gives each target of the specification against its measured result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,25 +49,79 @@ figure. The table below gives each target of the specification against its measu
 | Copy-back share of egress slots | at most 25% | 25.00% | bench run copyback |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | run 005 (make check) |
 | Line and branch coverage | 90%, 90% | 99.65%, 99.10% | run 005 (make check) |
-| Synthesized cells | 34,000 planned, 68,000 ceiling | 34,284 at a table depth of 16 | run 007 |
-| Starting utilization, aspect ratio | 45%, 1.6:1 | 45.01%, 2,872.24 x 1,795.20 um die | run 007 |
-| Placed utilization (cells, taps and macros) | at most 60% in the floorplan check | 47.5% | run 007 |
-| Global-route overflow | 0 | 0 | run 007 |
-| clk_core insertion delay, ss with derates | 4.0 ns | 3.149 ns to 4.602 ns | run 008, make insertion-report |
-| Clock trunks on met4 and met5 at double width | every segment | 2,330 segments off (18.1 mm on met1 to met3) | run 008, make trunk-report |
-| Transition violations against the grade limits | 0 | 152 at ss, 10 at tt, 7 at ff | run 008, make transition-report |
-| Scan shift through every chain | 8 chains | 8 of 8, 8,628 flops | run 008, make scan-sim |
-| Control outputs known after reset | all | 12 of 12 | run 008, make reset-sim |
-| Setup WNS, ss_100C_1v60 (func, shift) | not negative | -0.593 ns (recovery timer), met in shift | run 008 sign-off |
-| Hold WNS, every corner (func, shift) | not negative | -0.0007 ns at ss in both modes (one register) | run 008 sign-off |
-| Register clock-pin slew at tt | 150 ps | met | run 008 sign-off |
-| Static IR drop per rail, from the met5 strap ends | 1.5% (block share of 3%) | passes (figures in runs/signoff.csv), estimate | run 008 sign-off |
-| Router markers, DRC, LVS | 0 | 0, 0, 0 | run 008 sign-off |
-| Signal wire on met5 | none | 123 nets, 44,551 um | run 008, make layers-report |
+| Synthesized cells | 34,000 planned, 68,000 ceiling | 34,001 | run 009 sign-off |
+| Starting utilization, aspect ratio | 45%, 1.6:1 | 45.01% (run 007), aspect 1.6000, 2,872.24 x 1,795.20 um die | run 009, make utilization-report |
+| Routed utilization (cells, taps and macros) | at most 60% | 50.45% | run 009, make utilization-report |
+| Global-route overflow | 0 | 4,316, allowed, at the north channel mouths; the detailed route is clean | run 009 global route log |
+| clk_core insertion delay, ss with derates | 4.0 ns | 3.149 ns to 4.602 ns | run 009, make insertion-report |
+| Clock trunks on met4 and met5 at double width | every segment | 2,330 segments off (18.1 mm on met1 to met3) | run 009, make trunk-report |
+| Transition violations against the grade limits | 0 | 152 at ss, 10 at tt, 7 at ff | run 009, make transition-report |
+| Scan shift through every chain | 8 chains | 8 of 8, 8,628 flops | run 009, make scan-sim |
+| Control outputs known after reset | all | 12 of 12 | run 009, make reset-sim |
+| Setup WNS, ss_100C_1v60 (func, shift) | not negative | -0.593 ns (recovery timer), met in shift | run 009 sign-off |
+| Hold WNS, every corner (func, shift) | not negative | -0.0007 ns at ss in both modes (one register) | run 009 sign-off |
+| Register clock-pin slew at tt | 150 ps | met | run 009 sign-off |
+| clk_core port registers about the mean, ss | 0.5 ns | 0.768 ns (26 of 1,042 outside) | run 009 sign-off |
+| Slew at 1.0 ns and capacitance limits | 0 | slew 231 at ss, 10 at tt, 1 at ff; capacitance 5 at ss, 3 at tt | run 009 sign-off |
+| Antenna ratio | 0 nets over | 23 nets (4,803 diodes placed) | run 009 sign-off |
+| Static IR drop per rail, from the met5 strap ends | 1.5% (block share of 3%) | passes (figures in runs/signoff.csv), estimate | run 009 sign-off |
+| Router markers, DRC, LVS | 0 | 0, 0, 0 | run 009 sign-off |
+| Signal wire on met5 | none | 123 nets, 44,551 um | run 009, make layers-report |
 
-The bench, mutant and coverage figures come from `signoff run --only lock,design,bench,coverage,mutants`
-inside run 005, on the same RTL. Every SRAM path figure rests on the kit's typical-only macro model and
+The bench, mutant and coverage rows of run 005 come from `signoff run --only
+lock,design,bench,coverage,mutants` inside run 005; run 009's sign-off passed bench (16 of 16), coverage
+and mutants again on the released RTL. Every SRAM path figure rests on the kit's typical-only macro model and
 is an estimate. The picture is made by `make picture` (flow/picture.tcl, then flow/shrink_picture.py).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged v1.0. Its RTL, constraints and stage scripts are those of commit
+d70d0d0, from which run 009 rebuilt everything in a clean checkout with build/ empty; the commits after
+it change only the views scripts and their make targets, the integration notes, the tests and the
+records, so no stage of the layout ran again. The release run took 2 h
+45 min: 1 h 54 min to GDS, 41 min of sign-off and 9 min of own checks (runs/009-release.rst).
+
+`make signoff` printed, from `signoff run signoff/ris.toml -j 8`:
+
+    SIGNOFF OPEN ris (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+and from the own checks:
+
+    reset_x PASS  build/ris/1_synth.v: 12 control outputs known from release to 1720.000 ns (159 samples), 7 data outputs checked while qualified; compile 4 s, run 5 s
+    scan_shift PASS  build/ris/final.odb: 8 chains, 8628 flops, 1469 shift cycles at 50 ns; netlist 5 s, compile 23 s, run 161 s
+    trunk FAIL
+    transition FAIL
+    insertion FAIL
+    utilization PASS
+    layers FAIL
+
+and ended with `make: *** [Makefile:76: signoff] Error 1`, since open checks and failing own checks
+fail the target. lock is not applicable there because the clean checkout has no lock beside it.
+
+`make views` and `make integration-tables` then ran on the same build (views in build/views, GDS
+read-back PASS with 168 masters and 419,250 instances), and `signoff run signoff/ris.toml --release
+-j 6 --out build/signoff/release` on it printed:
+
+    SIGNOFF FAIL ris (not signed off): 25 passed; failed: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release bars let nothing stay open, so the four open checks fail there. Release 1.0 is therefore
+handed off with listed misses. What is closed: function (bench 16 of 16, coverage, mutants, equivalence,
+gate-level simulation, crossings), structure, placement, power grid and IR drop, routing, DRC, LVS,
+the port budgets and exceptions, the scan chains and the reset behaviour. What is open, each with a
+row in signoff/pending: 23 nets over the antenna ratio; setup -0.593 ns and hold -0.0007 ns at ss;
+231 slew and 5 capacitance misses at ss (3 SRAM dout1 pins at tt, one SRAM address pin at ff); the
+port-register clock spread of 0.768 ns; clk_core insertion up to 4.602 ns; 2,330 trunk segments off
+met4 and met5 or narrower than double width; 123 signal nets with wire on met5.
+
+To rebuild the release from a clean checkout:
+
+    make signoff              # grade, synthesis, layout to GDS, sign-off, own checks
+    make views                # hand-off views under build/views
+    make integration-tables   # tables of doc/integration.rst from the views and the sign-off run
+    signoff run signoff/ris.toml --release --out build/signoff/release
+
+The flow pins its thread counts (8, and 12 for the detailed route), so a rebuild repeats run 009.
+CI runs `make check`, which took 828 s at the last landing before the release.
 
 ## Tools
 
@@ -97,7 +153,8 @@ design to the floorplan and scan targets. Other targets:
 | make gds | filler, build/ris/final.odb, final.def, final.v and final.gds |
 | make eco | repair of the routed database on extracted parasitics, build/ris/5_3_eco.odb (not in the chain to GDS) |
 | make signoff | everything to GDS, then `signoff run signoff/ris.toml` and the project's own checks below |
-| make views | hand-off views under build/views: GDS read back in KLayout, LEF abstract, Liberty and SPEF for each corner, netlist, SDC of each mode and corner, grade script, trunk report |
+| make views | hand-off views under build/views: GDS read back in KLayout, LEF abstract, derated Liberty and SPEF for each corner, netlist, SDC of each mode and corner, port slacks under the SDC views, grade script, trunk report |
+| make integration-tables | writes the timing tables of doc/integration.rst from build/views and the last sign-off run |
 | make reset-sim | four-state reset simulation of the synthesized netlist in Icarus |
 | make scan-sim | shift through all eight chains of the routed netlist in Icarus |
 | make trunk-report | every clock trunk segment on met4 or met5 at double width |
