@@ -323,6 +323,11 @@ low, and an open quiet window is closed with REFRESH_RELEASE. During a pair rest
 commands are still discarded and further faults on them have no effect. A RESTART that does not meet
 the conditions in the table is refused with pslverr and has no effect.
 
+The sequencer registers the faults of the pair that it is running, so a running recovery is abandoned
+one cycle after the state table has taken the fault. A step that completes in the cycle of the fault
+still takes effect, and a time-out in that cycle ends the recovery as a time-out. A time-out in the
+cycle of the abandon is not taken.
+
 4.4 Ordering rules
 ------------------
 
@@ -425,6 +430,10 @@ below. A recovery command passes through E3 like any other command and is issued
 |      |                                                | (section 5). In a pair restart the first rank  |
 |      |                                                | waits in LOST and the second rank is run       |
 +------+------------------------------------------------+------------------------------------------------+
+
+Steps 2 and 3 read the synchronized pwr_good[r] through one more register than the fault detection of
+section 4.3, so they see each change one cycle later. OFF_TIME and RESET_TIME therefore start one cycle
+after the synchronizer's output changes.
 
 A time-out at any step ends the recovery. dfi_init_start, dfi_ctrlupd_req and phy_trn_valid go low,
 pwr_en[r] stays as it is, REFRESH_RELEASE is issued if the window is open, r moves to LOST and

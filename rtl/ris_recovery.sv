@@ -176,6 +176,7 @@ module ris_recovery (
   logic [1:0]       pick_rank;
   logic             pick_pair;
   logic             seq_power_good;
+  logic             seq_fault;
   logic [1:0]       mrs_number;
   logic [15:0]      mrs_value;
   logic [127:0]     lane_choice;
@@ -221,7 +222,19 @@ module ris_recovery (
   // Sequencer events seen by the state table
   // ----------------------------------------------------------------------------
 
-  assign seq_power_good = power_good[seq_rank];
+  // Register the rank selects so that no select of seq_rank sits in front of
+  // the timer. seq_fault is held low while idle, because seq_rank still names
+  // the last run's pair in the cycle that loads it. seq_power_good is first
+  // read in SEQ_POWER_FALL, long after that.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_fault      <= 1'b0;
+      seq_power_good <= 1'b0;
+    end else begin
+      seq_fault      <= seq_state != SEQ_IDLE && (fault[seq_rank] || fault[seq_rank ^ 2'd1]);
+      seq_power_good <= power_good[seq_rank];
+    end
+  end
 
   always_comb begin
     seq_timeout = 1'b0;
@@ -236,19 +249,21 @@ module ris_recovery (
     if (window_counting && window_expired) begin
       seq_timeout = 1'b1;
     end
-    if (seq_ending) begin
+    if (seq_ending || seq_abandon) begin
       seq_timeout = 1'b0;
     end
   end
 
-  assign copy_enter     = seq_state == SEQ_ENTER && !cb_run && !cb_busy;
-  assign pair_finish    = seq_state == SEQ_RELEASE_DRAIN && outstanding == '0 && seq_pair && seq_second && !seq_ending;
+  // The run ends one cycle after the state table has taken the fault, so a
+  // pending abandon also holds back the step 8 and pair-finish hand-overs.
+  assign copy_enter     = seq_state == SEQ_ENTER && !cb_run && !cb_busy && !seq_abandon;
+  assign pair_finish    = seq_state == SEQ_RELEASE_DRAIN && outstanding == '0 && seq_pair && seq_second && !seq_ending
+                          && !seq_abandon;
   assign power_off_step = seq_state == SEQ_OFFLINE_WAIT && timer_zero && !seq_abandon;
 
   // Any fault in the pair ends the run. A one-rank run then restarts or the
-  // pair dies, and a pair run stops with both ranks LOST. Taken from the fault
-  // terms directly to keep the state table out of this path.
-  assign seq_abandon = seq_state != SEQ_IDLE && !seq_ending && (fault[seq_rank] || fault[seq_rank ^ 2'd1]);
+  // pair dies, and a pair run stops with both ranks LOST.
+  assign seq_abandon = seq_state != SEQ_IDLE && !seq_ending && seq_fault;
 
   // ----------------------------------------------------------------------------
   // Rank state table

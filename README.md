@@ -21,7 +21,7 @@ and the queue macro, the south row with slices 4 to 8, and the logic in the cent
 ## Status
 
 The RTL is frozen (specification section 16) with the outline below, fixed from now on. A later RTL
-change needs a reason from a report, a review finding or a failing test. Two changes have been made
+change needs a reason from a report, a review finding or a failing test. Three changes have been made
 since the freeze. The held APB access is captured in clk_core (ris_apb_regs), so that the crossing from
 the bridge is register to register. Its reason is the slack report of run 007: setup -0.661 ns at ss on
 the crossing from apb_bridge.access_addr to registers.response_data, through the register decode under
@@ -29,6 +29,15 @@ the 10 ns bound. The copy-back engine now stays busy until every read of an abor
 or timed out, and recovery step 8 waits for it (ris_copyback, ris_recovery). Its reason is the failing
 bench case of protocol-model counterexample M1, in which tap returns of an aborted copy were taken by
 the next copy's entries.
+
+The recovery sequencer now registers the faults of the pair it is running and the power good of the
+rank it is running (ris_recovery), so that no select on seq_rank lies in front of the sequencer's timer
+or its next step. Its reason is the slack report of run 009: setup -0.593 ns at ss in func on 77
+endpoints from recovery.seq_rank to recovery.timer, through 24 gates and two buffers. A running recovery
+is now abandoned one cycle after the state table takes the fault, and steps 2 and 3 see a change of
+pwr_good one cycle later (specification sections 4.3 and 6.1). The bench, coverage and mutant checks
+pass on the changed RTL with the same uncovered branches and the same surviving mutant as before. No
+layout has been built from it yet, so the figures below are still those of run 009.
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
