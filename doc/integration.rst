@@ -24,7 +24,8 @@ Edge   Interfaces                                       Pins  Layer  Pin size   
 =====  ===============================================  ====  =====  ==========  ==================
 west   front end                                        360   met3   1.0 x 0.3   y 337.6 to 1,458.3
 east   scheduler, read tap                              655   met3   1.0 x 0.3   y 337.6 to 1,458.3
-south  DFI, PHY training, supply, rst_core_n            61    met2   0.14 x 1.0  x 1,125.9 to 1,207.3
+south  DFI, PHY training, supply                        60    met2   0.14 x 1.0  x 1,125.9 to 1,207.3
+south  rst_core_n                                       1     met2   0.14 x 1.0  x 1,712.4
 north  APB, irq, test, presetn                          101   met2   0.14 x 1.0  x 203.1 to 2,669.6
 south  clk_core                                         1     met4   0.6 x 2.0   x 1,706.1
 north  pclk                                             1     met4   0.6 x 2.0   x 1,706.1
@@ -74,7 +75,7 @@ asynchronous to clk_core and needs no balancing against it. In shift mode both c
 
 Both clock pins are met4 pins 0.6 um wide. The top connects them on met4 or met5 at double width and
 double spacing, so that the clock trunk keeps the grade's rule from the top's clock tree into the
-block. Each pin drives one clkbuf_16 placed against it.
+block. The clk_core pin drives two clkbuf_16 and the pclk pin one, each placed against its pin.
 
 4 Port budgets
 ==============

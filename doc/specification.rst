@@ -775,11 +775,16 @@ double width and double spacing. On met4 that is 0.60 um width and 0.60 um spaci
 3.20 um and 3.20 um (twice the kit minimum of 0.30 um and 1.60 um). The trunk nets carry this as a
 non-default rule.
 
-The clk_core pin is on the south edge in the channel nearest the die centre. Macro B2 covers the
-centre, so the pin sits in the channel at x = 1,130 um, about 270 um west of the centre. The trunk rises
-on met4 in that channel to the central band, runs west and east on met5 along the middle of the band,
-and branches on met4 in the channels into the outer bands. The west arm reaches about 1,050 um and the
-east arm about 1,600 um. The pclk tree serves only the bridge and the irq register.
+The clk_core pin is on the south edge in a channel beside macro B2, which covers the die centre. The
+channels on the two sides of B2 lie equally near the centre, 269.7 um west and 270.1 um east of it, and
+the pin takes the east one, between B2 and B3, on the egress side. Its met4 box spans x = 1,705.84 um
+to 1,706.44 um and y = 0 to 2.00 um, so the pin is centred at x = 1,706.14 um, 270.0 um east of the
+die centre at x = 1,436.12 um. The pclk pin has the same x on the north edge. The trunk rises on met4 in
+that channel to the central band, runs west and east on met5 along the middle of the band, and
+branches on met4 in the channels into the outer bands. The west arm reaches 1,696 um from the pin to
+the west end of the core (x = 10.12 um), and the east arm 1,156 um to the east end (x = 2,862.12 um).
+These positions are read from the layout of run 008, which run 009 repeated exactly. The pclk tree
+serves only the bridge and the irq register.
 
 Leaves are clusters of at most 30 registers within 80 um on a clkbuf_16. The sign-off limit on register
 clock pins is 150 ps at the typical corner, or about 0.23 ns at the slow corner, and a clkbuf_16 meets it

@@ -136,7 +136,7 @@ $(RIS_BUILD)/final.gds: $(RIS_BUILD)/final.odb
 # ============================================================================
 .PHONY: place-report picture
 place-report: $(RIS_BUILD)/reports/place.log
-picture:      $(RIS_BUILD)/layout_small.png
+picture:      $(RIS_BUILD)/layout_small.png $(RIS_BUILD)/clock_tree_small.png $(RIS_BUILD)/congestion.png
 
 $(RIS_BUILD)/reports/place.stamp: $(RIS_BUILD)/3_5_detail_place.odb \
                                   $(RIS_ROOT)/flow/report_place.tcl $(RIS_COMMON) FORCE
@@ -149,12 +149,18 @@ $(RIS_BUILD)/layout.stamp: $(RIS_BUILD)/final.odb \
                            $(RIS_ROOT)/flow/picture.tcl $(RIS_COMMON) FORCE
 	$(call write_stamp,picture)
 
-$(RIS_BUILD)/layout.png: $(RIS_BUILD)/layout.stamp
+# One session writes the three pictures.
+RIS_PICTURES = $(addprefix $(RIS_BUILD)/,layout.png clock_tree.png congestion.png)
+
+$(RIS_PICTURES) &: $(RIS_BUILD)/layout.stamp
 	@mkdir -p $(RIS_BUILD)/logs $(RIS_BUILD)/reports
 	$(RIS_OPENROAD) -log $(RIS_BUILD)/logs/picture.log flow/picture.tcl
 
-# The committed doc/layout_routed.png is a copy of this file.
-$(RIS_BUILD)/layout_small.png: $(RIS_BUILD)/layout.png $(RIS_ROOT)/flow/shrink_picture.py
+# The committed doc/layout_routed.png, doc/clock_tree.png and
+# doc/congestion.png are copies of layout_small.png, clock_tree_small.png
+# and congestion.png.
+$(RIS_BUILD)/layout_small.png $(RIS_BUILD)/clock_tree_small.png: \
+$(RIS_BUILD)/%_small.png: $(RIS_BUILD)/%.png $(RIS_ROOT)/flow/shrink_picture.py
 	python3 $(RIS_ROOT)/flow/shrink_picture.py $< $@
 
 # ============================================================================
