@@ -786,35 +786,58 @@ the west end of the core (x = 10.12 um), and the east arm 1,156 um to the east e
 These positions are read from the layout of run 008, which run 009 repeated exactly. The pclk tree
 serves only the bridge and the irq register.
 
-Leaves are clusters of at most 30 registers within 80 um on a clkbuf_16. The sign-off limit on register
-clock pins is 150 ps at the typical corner, or about 0.23 ns at the slow corner, and a clkbuf_16 meets it
-with about 130 fF of load. Trunk nets are held to the grade's 0.5 ns.
+The clk_core tree is placed by the flow's own script rather than by the tree builder. The stock
+builder's binary H-tree put eight cells between the pin and an ungated register, on levels that carried
+only 90 fF to 170 fF each, and one of its last trunk nets reached 748 fF once routed (run 009). The
+designed tree has the same five cells between the pin and every register, gated or not. Its levels are
+given in the following table.
 
-Every clock gate is cloned at the leaves. Each clone is a sdlclkp_4 that drives at most 16 registers
-within 60 um directly, with no buffer below it, and takes its enable and SCE from the original gate's
-nets. Built with one tree below each of the 114 gates, the gated branches were 2 ns to 4 ns later than
-the ungated registers, and the tree builder padded the other branches with delay buffers. The clones
-are leaf sinks of the one tree instead. The clock pins of each macro (clk0 and clk1) are each driven by
-their own clkbuf_8 placed at the pin and fed from the net that feeds the nearest leaf buffer, so the
-macros are clocked at the leaves' level. The tree builder's own macro tree clocked them about 2.5 ns
-ahead of the registers.
+======  ===========  ======  =====================================================================
+Level   Cell         Count   Position and load
+======  ===========  ======  =====================================================================
+root    clkinv_16    1       against the pin, drives the climb and both arms (about 320 fF)
+arm     clkinv_16    2       at the junction on the spine, each drives the branches on its side
+branc   clkbuf_16    41      on the spine, one for each of 32 slabs of equal group count across
+                             the core, split in two where the net exceeds 300 fF
+group   clkbuf_16    311     at the centre of at most 30 leaf drivers within 300 um, split in two
+                             where the net exceeds 180 fF
+leaf    clkbuf_8 or  3,679   a clone drives at most 16 registers within 60 um, a clkbuf_8 at most
+        sdlclkp_4            30 ungated registers within 80 um, and each SRAM clock pin has a
+                             clkbuf_8 of its own at the pin
+======  ===========  ======  =====================================================================
 
-The trunk nets are the nets that drive only clock buffers, from each clock pin down to the last buffer
-level above the leaves. They carry the trunk rule and are routed on met4 and met5. The leaf nets, which
-drive the registers, gate clones and macro clock buffers, are routed with the signals on met1 to met4.
+The counts are those of the tree built on the placement of run 008. The spine runs along the middle of
+the central band (y = 897.6 um), and the junction lies midway between the outermost branches, so the
+two arms are of equal length. The root and arm inverters give every sink two inversions. Each clock
+gate is cloned at the leaves, so a gated register sits at the same depth as an ungated one, and the
+clones take their enable and SCE from the original gate's nets. The macro clock pins sit at the leaf
+level, because a shallower macro tree clocked them about 2.5 ns ahead of the registers in the first
+layouts.
 
-The tree builder hangs small clusters of sinks directly on the last trunk level, which made them
-about 0.5 ns early with up to 370 ps of clock-pin slew at the typical corner. Each such group gets a
-clkbuf_8 leaf of its own after the tree is built, so every register and gate clone sits one buffer below
-the trunk. The port budgets count from the mean arrival at the registers, and sign-off holds the port
-registers within 0.5 ns of it, so every leaf whose port registers arrive more than 0.2 ns before the
-mean gets a clkbuf_4 or clkbuf_8 between it and those registers.
+The trunk nets are those that drive only clock buffers and inverters, which are the root, arm and
+branch nets. They carry the trunk rule and are routed on met4 and met5. The group and leaf nets are
+routed with the signals on met1 to met4. The sign-off limit on register clock pins is 150 ps at the
+typical corner, and the leaf loads of 60 fF or less on a clkbuf_8, or 16 registers on a clone, meet it.
 
-The insertion delay was estimated at about 3.1 ns at the slow corner with derates, against a limit of
-4.0 ns to every flip-flop and macro clock pin. On the routed layout of run 007 the tree reaches 2.71 ns
-to 3.999 ns at the slow corner with derates, which meets the limit with no margin, because an H-tree of
-five clkbuf_16 levels above the leaves spans the 2.85 mm core and the gate clones add one stage. The
-placement estimate of the same tree was 4.30 ns.
+The port budgets count from the mean arrival at the registers, and sign-off holds the port registers
+within 0.5 ns of it. Every leaf whose port registers arrive more than 0.2 ns before the mean gets a
+clkbuf_4 or clkbuf_8 between it and those registers.
+
+The following table gives the estimated insertion delay at the slow corner from placement parasitics,
+without and with the late derate of 1.155. The port-register row gives their spread about the mean.
+
+=====================  ==============  ==============
+Figure                 Without derate  With derate
+=====================  ==============  ==============
+earliest register      2.49 ns         2.88 ns
+mean                   2.95 ns         3.41 ns
+latest register        3.27 ns         3.78 ns
+port registers         -0.24 to 0.15   -0.28 to 0.17
+=====================  ==============  ==============
+
+The limit is 4.0 ns to every flip-flop and macro clock pin at the slow corner with derates, and the
+tree aims at 3.8 ns so that extraction and repair keep 0.2 ns. The stock tree of run 009 was estimated
+at 4.27 ns without derate on the same placement and reached 4.602 ns at sign-off.
 
 13 Timing budget
 ================

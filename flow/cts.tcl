@@ -20,6 +20,18 @@ set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gates [lmap inst [$block getInsts] {
   expr {[string match *__sdlclkp_* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
+# Each gate and clone takes its SCE from the scan-enable leaf of a register
+# that it drives. Joined to the original gate's net, the clones gave one
+# scan-enable leaf up to 891 loads over 2.8 mm.
+proc local_scan_enable {group fallback} {
+  set register [[lindex [lindex $group 0] 2] getInst]
+  set enable [$register findITerm SCE]
+  if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+    return $fallback
+  }
+  return [$enable getNet]
+}
+
 set clones 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -34,13 +46,18 @@ foreach gate $gates {
   lassign [group_centre [lindex $groups 0]] x y
   $gate setLocation [dbu $x] [dbu $y]
 
+  set gate_net [[$gate findITerm GATE] getNet]
+  set gate_enable [local_scan_enable [lindex $groups 0] [[$gate findITerm SCE] getNet]]
+  [$gate findITerm SCE] disconnect
+  [$gate findITerm SCE] connect $gate_enable
+
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
     set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
-    foreach pin {CLK GATE SCE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
+    [$clone findITerm CLK] connect [[$gate findITerm CLK] getNet]
+    [$clone findITerm GATE] connect $gate_net
+    [$clone findITerm SCE] connect [local_scan_enable $group [[$gate findITerm SCE] getNet]]
     set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
     [$clone findITerm GCLK] connect $clone_net
     foreach item $group {
@@ -62,8 +79,8 @@ detailed_placement
 # SRAM clock pins
 # ============================================================================
 # The tree builder gives macros a shallow tree of their own, which clocked
-# them 2.5 ns ahead of the registers. Their clock pins leave the tree here
-# and join the nearest register leaf after it is built.
+# them 2.5 ns ahead of the registers. Their clock pins leave the clock net
+# here and get a leaf buffer of their own in the clk_core tree.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_cell} continue
@@ -75,46 +92,154 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
-# Clock trees
+# clk_core tree
+# ============================================================================
+# The stock builder's binary levels carried 90 to 170 fF each and put eight
+# cells between the pin and an ungated register. This tree has five levels
+# for every sink. Leaf drivers are the gate clones, one clkbuf_8 for every
+# group of at most 30 ungated registers within 80 um, and one clkbuf_8
+# beside each SRAM clock pin. Groups of at most 30 leaf drivers within
+# 300 um hang on a clkbuf_16. The groups are cut into 32 slabs of equal count
+# across the core, each with a clkbuf_16 branch on the spine in the middle
+# of the central band. Two clkinv_16 arms drive the west and east branches
+# from a junction midway along the spine, and a clkinv_16 root at the pin
+# drives both arms, so every sink sees two inversions.
+proc tree_item {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [um $x] [um $y] $iterm]
+}
+
+# Places a driver of master at x y (um) and moves the pins of items to its
+# output net.
+proc tree_driver {block master name items x y} {
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  $output connect $net
+  foreach item $items {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $driver setLocation [dbu $x] [dbu $y]
+  $driver setPlacementStatus PLACED
+  return $driver
+}
+
+set clock_net [[$block findBTerm clk_core] getNet]
+set registers {}
+set leaves {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+    lappend leaves [tree_item $iterm]
+  } else {
+    lappend registers [tree_item $iterm]
+  }
+}
+
+# Leaf drivers
+set index 0
+foreach group [split_groups $registers 30 80.0] {
+  lassign [group_centre $group] x y
+  set leaf [tree_driver $block sky130_fd_sc_hd__clkbuf_8 clkbuf_leaf_[incr index]_clk_core $group $x $y]
+  lappend leaves [tree_item [$leaf findITerm A]]
+}
+foreach iterm $macro_clocks {
+  set name [string map {. _ [ _ ] {} \\ {}} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+  lassign [tree_item $iterm] x y
+  set buffer [tree_driver $block sky130_fd_sc_hd__clkbuf_8 ${name}_buffer {} $x $y]
+  $iterm connect [[$buffer findITerm X] getNet]
+  lappend leaves [tree_item [$buffer findITerm A]]
+}
+
+# Groups
+set index 0
+set groups {}
+foreach group [split_groups $leaves 30 300.0] {
+  lassign [group_centre $group] x y
+  set buffer [tree_driver $block sky130_fd_sc_hd__clkbuf_16 clkbuf_group_[incr index]_clk_core $group $x $y]
+  lappend groups [tree_item [$buffer findITerm A]]
+}
+
+# Branches
+set spine_y [expr {([um [[$block getCoreArea] yMin]] + [um [[$block getCoreArea] yMax]]) / 2.0}]
+set slabs   32
+set sorted  [lsort -real -index 0 $groups]
+set branches {}
+for {set slab 0} {$slab < $slabs} {incr slab} {
+  set members [lrange $sorted [expr {$slab * [llength $sorted] / $slabs}] \
+                              [expr {($slab + 1) * [llength $sorted] / $slabs - 1}]]
+  if {[llength $members] == 0} continue
+  lassign [group_centre $members] x y
+  set buffer [tree_driver $block sky130_fd_sc_hd__clkbuf_16 clkbuf_branch_${slab}_clk_core $members $x $spine_y]
+  lappend branches [tree_item [$buffer findITerm A]]
+}
+
+# Arms and root
+set xs [lsort -real [lmap item $branches {lindex $item 0}]]
+set junction [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+set arms {}
+foreach side {west east} {
+  set members [lmap item $branches {
+    expr {([lindex $item 0] < $junction) == ($side eq "west") ? $item : [continue]}
+  }]
+  set arm [tree_driver $block sky130_fd_sc_hd__clkinv_16 clkinv_${side}_clk_core $members $junction $spine_y]
+  lappend arms [tree_item [$arm findITerm A]]
+}
+set root [tree_driver $block sky130_fd_sc_hd__clkinv_16 clkinv_root_clk_core $arms $junction $spine_y]
+[$root findITerm A] connect $clock_net
+puts [format "clk_core tree: %d leaf drivers, %d groups, %d branches, junction at x = %.1f um" \
+  [llength $leaves] [llength $groups] [llength $branches] $junction]
+
+# Heavy nets
+# Branches near the channels reach the SRAM clock buffers in the outer
+# bands, and their nets carried up to 590 fF against 130 fF for others, so
+# their groups came 0.6 ns later. Every branch net over 300 fF and every
+# group net over 180 fF on placement parasitics gets a second driver of
+# the same size for half of its loads. Nets of an ideal clock get no
+# parasitics, so the clocks are propagated first.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set split 0
+foreach {pattern limit} {clkbuf_group_* 180e-15 clkbuf_branch_* 300e-15} {
+  foreach driver [lmap inst [$block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}] {
+    set net [[$driver findITerm X] getNet]
+    if {[[sta::find_net [$net getName]] capacitance [sta::find_scene slow] max] <= $limit} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [tree_item $iterm] : [continue]}}]
+    lassign [split_groups $loads [expr {([llength $loads] + 1) / 2}]] kept moved
+    lassign [group_centre $moved] x y
+    if {[string match clkbuf_branch_* $pattern]} {
+      set y $spine_y
+    }
+    set twin [tree_driver $block [[$driver getMaster] getName] [$driver getName]_twin $moved $x $y]
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    incr split
+  }
+}
+puts "clk_core drivers split for load: $split"
+
+# ============================================================================
+# pclk tree
 # ============================================================================
 # Leaves of at most 30 registers within 80 um keep each leaf net near
-# 100 fF, under the 150 ps clock-pin slew at the typical corner, and the
-# gates form leaves of 24 within 100 um. Only the clock nets get a tree,
-# because every gate drives its registers directly. The
-# trunk rule goes on after timing repair, which fails on nets that carry a
-# non-default rule.
+# 100 fF, under the 150 ps clock-pin slew at the typical corner.
 clock_tree_synthesis \
-  -clk_nets {clk_core pclk} \
+  -clk_nets pclk \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 80 \
-  -macro_clustering_size 24 \
-  -macro_clustering_max_diameter 100 \
   -apply_ndr none \
   -repair_clock_nets
 
-# ============================================================================
-# Tree repair
-# ============================================================================
-# Tree nets, found from the clock pins through every buffer that drives a
-# net. Dummy loads have no output net and count as loads.
-proc tree_nets {block} {
-  set found {}
-  set pending [lmap clock {clk_core pclk} {list $clock [[$block findBTerm $clock] getNet]}]
-  while {[llength $pending] > 0} {
-    lassign [lindex $pending 0] clock net
-    set pending [lrange $pending 1 end]
-    lappend found [list $clock $net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![tree_buffer [$iterm getInst]]} continue
-      lappend pending [list $clock [[[$iterm getInst] findITerm X] getNet]]
-    }
-  }
-  return $found
-}
-
+# Sinks on trunk nets
+# The builder hangs clusters of one or two sinks on the last trunk level
+# without a leaf buffer, which made them about 0.5 ns early and gave them
+# up to 370 ps of clock-pin slew at tt. Each such group gets a clkbuf_8 of
+# its own, so that every register sits one buffer below the trunk.
 proc tree_buffer {inst} {
   if {![regexp {__clkbuf_[0-9]+$} [[$inst getMaster] getName]]} {
     return 0
@@ -122,90 +247,35 @@ proc tree_buffer {inst} {
   return [expr {[[$inst findITerm X] getNet] ne "NULL"}]
 }
 
-proc load_items {net} {
-  set items {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend items [list [um $x] [um $y] $iterm]
-  }
-  return $items
-}
-
-# Builds a buffer of master at x y (um) between net and the pins of items.
-proc insert_tree_buffer {block master name net items x y} {
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  [$buffer findITerm X] connect $output
-  foreach item $items {
-    set iterm [lindex $item 2]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  $buffer setLocation [dbu $x] [dbu $y]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-# Sinks on trunk nets
-# The builder hangs clusters of one or two sinks on the last trunk level
-# without a leaf buffer, which made them about 0.5 ns early and gave them
-# up to 370 ps of clock-pin slew at tt. Each such group gets a clkbuf_8 of
-# its own, so that every register and gate clone sits one buffer below the
-# trunk.
-set stray_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set stray_groups 0
 set stray_sinks  0
-foreach entry [tree_nets $block] {
-  lassign $entry clock net
-  set buffers 0
+set pending [list [[$block findBTerm pclk] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set buffers {}
   set sinks {}
-  foreach item [load_items $net] {
-    set inst [[lindex $item 2] getInst]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
     if {[tree_buffer $inst]} {
-      incr buffers
+      lappend buffers $inst
     } elseif {![string match clkload* [$inst getName]]} {
-      lappend sinks $item
+      lappend sinks [tree_item $iterm]
     }
   }
-  if {$buffers == 0 || [llength $sinks] == 0} continue
+  foreach buffer $buffers {
+    lappend pending [[$buffer findITerm X] getNet]
+  }
+  if {[llength $buffers] == 0 || [llength $sinks] == 0} continue
   foreach group [split_groups $sinks 30 80.0] {
     lassign [group_centre $group] x y
-    insert_tree_buffer $block $stray_master clkbuf_leaf_sink${stray_groups}_$clock $net $group $x $y
+    tree_driver $block sky130_fd_sc_hd__clkbuf_8 clkbuf_leaf_sink${stray_groups}_pclk $group $x $y
     incr stray_groups
     incr stray_sinks [llength $group]
   }
 }
-puts "sinks on trunk nets: $stray_sinks, in $stray_groups new leaves"
-
-# Macro clock buffers
-# Each macro clock pin gets its own clkbuf_8 beside it, fed by the net that
-# feeds the nearest leaf buffer, so the pin sits at the leaves' level.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_*_clk_core* [$inst getName]]} continue
-  set box [$inst getBBox]
-  lappend leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-                       [[$inst findITerm A] getNet]]
-}
-set macro_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-foreach iterm $macro_clocks {
-  lassign [$iterm getAvgXY] found x y
-  set nearest [lindex [lsort -real -index 0 [lmap leaf $leaves {
-    list [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}] [lindex $leaf 2]
-  }]] 0]
-  set name [string map {. _ [ _ ] {} \\ {}} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
-  set buffer [odb::dbInst_create $block $macro_buffer ${name}_buffer]
-  [$buffer findITerm A] connect [lindex $nearest 1]
-  set net [odb::dbNet_create $block ${name}_clock]
-  [$buffer findITerm X] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "%s fed from %s, %.1f um away" $name [[lindex $nearest 1] getName] [um [lindex $nearest 0]]]
-}
+puts "pclk sinks on trunk nets: $stray_sinks, in $stray_groups new leaves"
 global_connect
 
 # Root buffers
@@ -230,11 +300,10 @@ estimate_parasitics -placement
 # Port registers
 # ============================================================================
 # Port budgets count from the mean arrival at the registers, and sign-off
-# holds the port registers within 0.5 ns of it. Port registers on the early
-# branches of the tree arrive up to 0.45 ns before the mean, so every leaf
-# whose port registers arrive more than 0.2 ns early gets a buffer between
-# it and those registers, a clkbuf_4 for up to 8 of them and a clkbuf_8
-# above that, to keep their clock-pin slew within 150 ps at tt.
+# holds the port registers within 0.5 ns of it. Every leaf whose port
+# registers arrive more than 0.2 ns early gets a buffer between it and those
+# registers, a clkbuf_4 for up to 8 of them and a clkbuf_8 above that, to
+# keep their clock-pin slew within 150 ps at tt.
 proc port_driven_registers {block pattern} {
   set registers {}
   foreach bterm [$block getBTerms] {
@@ -293,11 +362,12 @@ set delayed 0
 dict for {net_name entries} $port_leaves {
   set times [lmap entry $entries {lindex $entry 1}]
   set early [expr {$mean_arrival - [tcl::mathop::+ {*}$times] / [llength $times]}]
-  if {$early < 0.2e-9} continue
-  set delay_cell [expr {[llength $entries] > 8 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
-  insert_buffer -buffer_cell $delay_cell -net [sta::find_net [string map {\\ {}} $net_name]] \
-    -load_pins [lmap entry $entries {lindex $entry 0}] \
-    -buffer_name clkbuf_port_[incr delayed] -net_name clk_port_$delayed
+  if {$early > 0.2e-9} {
+    set delay_cell [expr {[llength $entries] > 8 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+    insert_buffer -buffer_cell $delay_cell -net [sta::find_net [string map {\\ {}} $net_name]] \
+      -load_pins [lmap entry $entries {lindex $entry 0}] \
+      -buffer_name clkbuf_port_[incr delayed] -net_name clk_port_$delayed
+  }
 }
 puts [format "port register leaves: %d, delayed: %d, mean arrival %.3f ns" \
   [dict size $port_leaves] $delayed [expr {1e9 * $mean_arrival}]]

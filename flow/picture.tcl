@@ -44,8 +44,8 @@ while {[llength $pending] > 0} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match *__clkbuf_* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm X] getNet]
+    if {![$iterm isInputSignal] || ![regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} continue
+    set output [[lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
     if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
       lappend pending $output
     }
