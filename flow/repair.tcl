@@ -11,25 +11,42 @@ load_stage 3_3_scan_stitch.odb
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 
-# Scan enable
-# Synthesis and placement buffered scan_en piecemeal. Those buffers go, so
-# that the enable can be rebuilt below as one balanced tree.
+# Scan enable and core reset
+# Buffers that synthesis or placement put on these nets go, so that each can
+# be rebuilt below as one tree by location. The core reset is the output of
+# the synchronizer's test-mode mux.
 set block [ord::get_db_block]
-set scan_buffers {}
-set pending [list [$block findNet scan_en]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match *__buf_* [[$inst getMaster] getName]]} {
-      lappend scan_buffers [$inst getName]
-      lappend pending [[$inst findITerm X] getNet]
-    }
+foreach iterm [[$block findNet core_reset_sync.second_stage] getITerms] {
+  if {[$iterm isInputSignal] && [string match *__mux2_* [[[$iterm getInst] getMaster] getName]]} {
+    set reset_mux [$iterm getInst]
   }
 }
-if {[llength $scan_buffers] > 0} {
-  remove_buffers {*}$scan_buffers
+if {![info exists reset_mux]} {
+  error "no test-mode mux after core_reset_sync.second_stage"
+}
+
+# Returns the buffers below net, level by level.
+proc tree_buffers {net} {
+  set buffers {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match *__buf_* [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+set tree_buffers [concat [tree_buffers [$block findNet scan_en]] \
+                         [tree_buffers [[$reset_mux findITerm X] getNet]]]
+if {[llength $tree_buffers] > 0} {
+  remove_buffers {*}$tree_buffers
 }
 
 # Port buffers
@@ -39,32 +56,82 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 insert_buffer -net test_mode -buffer_cell sky130_fd_sc_hd__buf_4 \
   -buffer_name test_mode_buffer -net_name test_mode_buffered
 
-# Scan enable tree
-# The port buffer drives about 9,100 scan and clock-gate enables. Leaves of
-# 32 loads on buf_8 and upper levels of 8 on buf_16 give five levels from
-# the port, about 3 ns at the slow corner.
-set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
-set tree_net    [[$port_buffer findITerm X] getNet]
-set level 0
-set group_size 32
-set buffer_cell sky130_fd_sc_hd__buf_8
-while {[llength [$tree_net getITerms]] - 1 > 8} {
-  set items {}
-  foreach pin [get_pins -of_objects [get_nets [$tree_net getName]]] {
-    if {[get_property $pin direction] ne "input"} continue
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend items [list [um $x] [um $y] $pin]
+# Builds a buffer tree on the output of driver and returns its buffers by
+# level, leaves first. Leaves take at most 24 loads within 150 um (width
+# plus height), the level above at most 8 within 400 um, and each further
+# level at most 4 within twice the span below, until a root beside the
+# driver takes the last 4 or fewer. A group of one stays on the level above.
+proc build_tree {driver prefix} {
+  set net_name [[[$driver findITerm X] getNet] getName]
+  set levels {}
+  set size   24
+  set span   150
+  set cell   sky130_fd_sc_hd__buf_4
+  while {1} {
+    set items {}
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+      if {[get_property $pin direction] ne "input"} continue
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend items [list [um $x] [um $y] $pin]
+    }
+    if {[llength $levels] > 0 && [llength $items] <= 4} break
+
+    set level [llength $levels]
+    set buffers {}
+    foreach group [split_groups $items $size $span] {
+      if {[llength $group] < 2} continue
+      set name ${prefix}_${level}_[llength $buffers]
+      lappend buffers [get_name [insert_buffer -load_pins [lmap item $group {lindex $item 2}] \
+        -buffer_cell $cell -location [group_centre $group] -buffer_name $name -net_name $name]]
+    }
+    lappend levels $buffers
+    puts "$prefix tree: level $level, [llength $buffers] buffers within [expr {round($span)}] um"
+
+    set size [expr {$level == 0 ? 8 : 4}]
+    set span [expr {$level == 0 ? 400 : 2 * $span}]
+    set cell sky130_fd_sc_hd__buf_16
   }
-  set index 0
-  foreach group [split_groups $items $group_size] {
-    insert_buffer -load_pins [lmap item $group {lindex $item 2}] -buffer_cell $buffer_cell \
-      -location [group_centre $group] -buffer_name scan_enable_${level}_$index -net_name scan_enable_${level}_$index
-    incr index
+
+  lassign [$driver getLocation] x y
+  lappend levels [list [get_name [insert_buffer -load_pins [lmap item $items {lindex $item 2}] \
+    -buffer_cell $cell -location [list [um $x] [um $y]] -buffer_name ${prefix}_root -net_name ${prefix}_root]]]
+  return $levels
+}
+
+# Scan enable and reset trees
+# The port buffer drives about 8,700 scan and clock-gate enables, and the
+# reset synchronizer's test-mode mux about 2,950 reset and set pins.
+set port_buffer   [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set scan_levels   [build_tree $port_buffer scan_enable]
+set reset_levels  [build_tree $reset_mux core_reset]
+
+# Leaf sizes
+# Each leaf steps up from buf_4 until no pin on its net sees more than
+# 0.3 ns at the slow corner on placement parasitics. That is under a third
+# of the limit, because the failing leaf of run 008 carried three times its
+# estimated capacitance once routed and extracted.
+set leaf_cells {
+  sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8
+  sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+}
+set leaves [concat [lindex $scan_levels 0] [lindex $reset_levels 0]]
+for {set step 1} {$step < [llength $leaf_cells]} {incr step} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach leaf $leaves {
+    set slews [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/X]]] {
+      get_property $pin slew_max
+    }]
+    if {[tcl::mathfunc::max {*}$slews] <= 0.3} continue
+    set master [get_property [get_cells $leaf] ref_name]
+    set next [lindex $leaf_cells [expr {[lsearch -exact $leaf_cells $master] + 1}]]
+    if {$next ne ""} {
+      replace_cell $leaf $next
+      incr resized
+    }
   }
-  puts "scan enable tree: level $level, $index buffers"
-  incr level
-  set group_size 8
-  set buffer_cell sky130_fd_sc_hd__buf_16
+  puts "leaf sizes: step $step, $resized resized"
+  if {$resized == 0} break
 }
 
 # SRAM address drivers
