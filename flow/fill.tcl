@@ -20,3 +20,46 @@ check_placement -verbose
 write_db      $build/final.odb
 write_def     $build/final.def
 write_verilog $build/final.v
+
+# ============================================================================
+# Timing on extracted parasitics
+# ============================================================================
+# Sign-off extracts the slow corner with the kit's maximum-RC rules and the
+# fast corner with its minimum-RC rules. The flow's last figures come from
+# the same rules, with the kit's resistance of each cut, since the
+# technology LEF gives cuts none.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+foreach {corner model} {slow max fast min} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules.$model.calibre
+  write_spef $build/final_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final_$corner.spef
+}
+
+# The session applies the slow corner's aging derate to both corners, so
+# it is taken off before the fast corner is reported.
+set report [open $build/reports/final_timing.txt w]
+foreach corner {slow fast} {
+  if {$corner eq "fast"} {
+    set sram [get_lib_cells */$sram_cell]
+    set_timing_derate -late -cell_delay 1.05
+    set_timing_derate -cell_delay -late 1.10 $sram
+    set_timing_derate -cell_check -late 1.10 $sram
+  }
+  foreach path {max min} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%s %s worst slack %.4f ns, total negative slack %.3f ns" $corner \
+      [expr {$path eq "max" ? "setup" : "hold"}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene $path]}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $path]}]]
+  }
+}
+close $report
+set report [open $build/reports/final_timing.txt]
+puts [read $report]
+close $report

@@ -5,6 +5,31 @@
 source flow/setup.tcl
 load_stage 3_1_scan_swap.odb
 
+# Channel blockages
+# The placer filled the channels between the SRAMs, and global routing then
+# overflowed at their mouths, where every net between an outer band and the
+# central band turns (run 008). Soft blockages keep the placer out of each
+# channel and 20 um beyond both of its ends. They bind global placement only.
+set block [ord::get_db_block]
+set mouth [dbu 20.0]
+set macros [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [list [[$inst getBBox] xMin] $inst] : [continue]}
+}]]
+set channels 0
+foreach left $macros {
+  set box [[lindex $left 1] getBBox]
+  foreach right $macros {
+    set other [[lindex $right 1] getBBox]
+    if {[$other xMin] <= [$box xMax] || [$other yMin] != [$box yMin]} continue
+    if {[$other xMin] - [$box xMax] > [dbu 100.0]} continue
+    set blockage [odb::dbBlockage_create $block [$box xMax] [expr {[$box yMin] - $mouth}] \
+                                                [$other xMin] [expr {[$box yMax] + $mouth}]]
+    $blockage setSoft
+    incr channels
+  }
+}
+puts "channel blockages: $channels"
+
 # Cells take about a fifth of the free core, so the target density is
 # kept low. At 0.60 the logic packed into clusters that reached 0.85 to
 # 0.93 once the tree, repair and diodes were added, and the detailed

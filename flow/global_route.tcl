@@ -6,6 +6,22 @@ source flow/setup.tcl
 read_db $build/4_3_shift_hold.odb
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
+# Fast-corner wire model
+# Sign-off extracts the fast corner with the kit's minimum-RC rules. On run
+# 008 its wire capacitance summed to 0.85 of this estimate at global route,
+# and to 1.05 at the slow corner with the maximum-RC rules, so only the
+# fast corner's capacitance is scaled.
+foreach {layer capacitance resistance} {
+  li1  1.499e-04   7.176e-02
+  met1 1.72375e-04 8.929e-04
+  met2 1.36233e-04 8.929e-04
+  met3 2.14962e-04 1.567e-04
+  met4 1.48128e-04 1.567e-04
+  met5 1.54087e-04 1.781e-05
+} {
+  set_layer_rc -corner fast -layer $layer -capacitance [expr {0.85 * $capacitance}] -resistance $resistance
+}
+
 set block [ord::get_db_block]
 set_padding
 
@@ -101,6 +117,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
+check_placement -verbose
+
+# ============================================================================
+# Antennas
+# ============================================================================
+# Three diode rounds after the detailed route of run 008 left 23 nets over
+# the ratio. Diodes placed on the global route with a 30% margin leave the
+# later rounds only the nets that the detailed router lengthens.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 foreach net $leaves {
