@@ -638,8 +638,11 @@ At the planned 8,400 flip-flops a clk_core chain holds about 1,200 flip-flops.
 
 Clock gates are sky130_fd_sc_hd__sdlclkp cells behind ris_clock_gate, with SCE driven by scan_en, so
 every gated clock runs during shift. scan_en reaches about 9,100 scan and gate enables through a
-balanced tree of buf_8 leaves (at most 32 loads each) and buf_16 levels of at most 8, built after
-placement, so the enable arrives within a few nanoseconds of the 50 ns shift period's edge. In test_mode the reset synchronizers pass the raw reset port, so
+tree built after placement. Its leaves take at most 24 loads within 150 um and are sized from buf_4 up
+to buf_16 until their pins see at most 0.3 ns at the slow corner, and the buf_16 levels above take at
+most 8 and then 4 loads. The enable arrives within a few nanoseconds of the 50 ns shift period's edge.
+The core reset reaches its flops through a tree of the same form below the synchronizer's test-mode
+mux. In test_mode the reset synchronizers pass the raw reset port, so
 the tester controls every reset directly. While scan_en is high, both chip selects of every SRAM (csb0
 and csb1) are held high, so shifting never reads or writes a macro. With test_mode and scan_en low the
 design is purely functional. The modes are func and shift.
@@ -781,63 +784,70 @@ the pin takes the east one, between B2 and B3, on the egress side. Its met4 box 
 to 1,706.44 um and y = 0 to 2.00 um, so the pin is centred at x = 1,706.14 um, 270.0 um east of the
 die centre at x = 1,436.12 um. The pclk pin has the same x on the north edge. The trunk rises on met4 in
 that channel to the central band, runs west and east on met5 along the middle of the band, and
-branches on met4 in the channels into the outer bands. The west arm reaches 1,696 um from the pin to
-the west end of the core (x = 10.12 um), and the east arm 1,156 um to the east end (x = 2,862.12 um).
-These positions are read from the layout of run 008, which run 009 repeated exactly. The pclk tree
+branches on met4 in the channels into the outer bands. The west end of the core (x = 10.12 um) lies
+1,696 um from the pin and the east end (x = 2,862.12 um) 1,156 um, so the junction of the two arms is
+placed west of the pin, midway between the outermost branches. These positions are read from the layout
+of run 008, which run 009 repeated exactly. The pclk tree
 serves only the bridge and the irq register.
 
 The clk_core tree is placed by the flow's own script rather than by the tree builder. The stock
 builder's binary H-tree put eight cells between the pin and an ungated register, on levels that carried
 only 90 fF to 170 fF each, and one of its last trunk nets reached 748 fF once routed (run 009). The
-designed tree has the same five cells between the pin and every register, gated or not. Its levels are
-given in the following table.
+designed tree has five cells between the pin and every register, gated or not, and six where a port
+register has a delay buffer. Its levels are given in the following table.
 
 ======  ===========  ======  =====================================================================
 Level   Cell         Count   Position and load
 ======  ===========  ======  =====================================================================
-root    clkinv_16    1       against the pin, drives the climb and both arms (about 320 fF)
-arm     clkinv_16    2       at the junction on the spine, each drives the branches on its side
-branc   clkbuf_16    41      on the spine, one for each of 32 slabs of equal group count across
-                             the core, split in two where the net exceeds 300 fF
-group   clkbuf_16    311     at the centre of at most 30 leaf drivers within 300 um, split in two
-                             where the net exceeds 180 fF
+root    clkinv_16    1       against the pin, drives the climb and the arm inverters (about 370 fF)
+arm     clkinv_16    3       at the junction on the spine, one for the west branches and two for
+                             the east branches, each net at most 400 fF
+branch  clkbuf_16    45      on the spine, one for each of 32 slabs of equal group count across
+                             the core, with a second where the net exceeds 270 fF
+group   clkbuf_16    319     at the centre of at most 30 leaf drivers within 300 um, with a second
+                             where the net exceeds 160 fF
 leaf    clkbuf_8 or  3,679   a clone drives at most 16 registers within 60 um, a clkbuf_8 at most
         sdlclkp_4            30 ungated registers within 80 um, and each SRAM clock pin has a
                              clkbuf_8 of its own at the pin
 ======  ===========  ======  =====================================================================
 
 The counts are those of the tree built on the placement of run 008. The spine runs along the middle of
-the central band (y = 897.6 um), and the junction lies midway between the outermost branches, so the
-two arms are of equal length. The root and arm inverters give every sink two inversions. Each clock
-gate is cloned at the leaves, so a gated register sits at the same depth as an ungated one, and the
-clones take their enable and SCE from the original gate's nets. The macro clock pins sit at the leaf
-level, because a shallower macro tree clocked them about 2.5 ns ahead of the registers in the first
-layouts.
+the central band (y = 897.6 um), and the junction lies midway between the outermost branches. The
+limits on the group, branch and arm nets are set a tenth below the loads at which they were seen to
+exceed them after legalization. The root and arm inverters give every sink two inversions, and every
+other cell of the tree is a non-inverting buffer or gate. Each clock gate is cloned at the leaves, so
+a gated register sits at the same depth as an ungated one. Each clone takes the enable of the original
+gate and the scan enable of one of its own registers, so that the scan-enable leaves stay local. The
+macro clock pins sit at the leaf level, because a shallower macro tree clocked them about 2.5 ns ahead
+of the registers in the first layouts.
 
-The trunk nets are those that drive only clock buffers and inverters, which are the root, arm and
-branch nets. They carry the trunk rule and are routed on met4 and met5. The group and leaf nets are
-routed with the signals on met1 to met4. The sign-off limit on register clock pins is 150 ps at the
-typical corner, and the leaf loads of 60 fF or less on a clkbuf_8, or 16 registers on a clone, meet it.
+The trunk nets are the nets that drive only clock buffers and inverters. These are the root, arm and
+branch nets, the group nets whose leaves are all clkbuf_8, and the leaf nets that drive only a port
+delay buffer. They carry the trunk rule and are routed on met4 and met5. Every other group and leaf
+net is routed with the signals on met1 to met4. The sign-off limit on register clock pins is 150 ps at
+the typical corner, and the leaf loads of 60 fF or less on a clkbuf_8, or 16 registers on a clone, meet
+it.
 
-The port budgets count from the mean arrival at the registers, and sign-off holds the port registers
-within 0.5 ns of it. Every leaf whose port registers arrive more than 0.2 ns before the mean gets a
-clkbuf_4 or clkbuf_8 between it and those registers.
+The port budgets count from the mean arrival at the clk_core registers, and sign-off holds the port
+registers within 0.5 ns of it. Every leaf whose port registers arrive more than 0.2 ns before the mean
+gets a clkbuf_4 or clkbuf_8 between it and those registers.
 
-The following table gives the estimated insertion delay at the slow corner from placement parasitics,
-without and with the late derate of 1.155. The port-register row gives their spread about the mean.
+The following table gives the insertion delay at the slow corner on placement parasitics, with the
+constraints' derates (cells 1.155 late, nets 1.05 late). The port-register row gives their spread about
+the mean.
 
-=====================  ==============  ==============
-Figure                 Without derate  With derate
-=====================  ==============  ==============
-earliest register      2.49 ns         2.88 ns
-mean                   2.95 ns         3.41 ns
-latest register        3.27 ns         3.78 ns
-port registers         -0.24 to 0.15   -0.28 to 0.17
-=====================  ==============  ==============
+=====================  ===============
+Figure                 Estimate
+=====================  ===============
+earliest register      2.42 ns
+mean                   2.85 ns
+latest register        3.16 ns
+port registers         -0.20 to 0.20 ns
+=====================  ===============
 
 The limit is 4.0 ns to every flip-flop and macro clock pin at the slow corner with derates, and the
 tree aims at 3.8 ns so that extraction and repair keep 0.2 ns. The stock tree of run 009 was estimated
-at 4.27 ns without derate on the same placement and reached 4.602 ns at sign-off.
+at 4.27 ns on the same placement and reached 4.602 ns at sign-off.
 
 13 Timing budget
 ================

@@ -35,12 +35,14 @@ proc local_scan_enable {group fallback} {
 set clones 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
   set items {}
   foreach iterm [$gated_net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
     lappend items [list [um $x] [um $y] $iterm]
   }
+  if {[llength $items] == 0} continue
   $gate swapMaster $gate_master
   set groups [split_groups $items 16 60.0]
   lassign [group_centre [lindex $groups 0]] x y
@@ -196,22 +198,33 @@ puts [format "clk_core tree: %d leaf drivers, %d groups, %d branches, junction a
 # Heavy nets
 # Branches near the channels reach the SRAM clock buffers in the outer
 # bands, and their nets carried up to 590 fF against 130 fF for others, so
-# their groups came 0.6 ns later. Every branch net over 300 fF and every
-# group net over 180 fF on placement parasitics gets a second driver of
-# the same size for half of its loads. Nets of an ideal clock get no
-# parasitics, so the clocks are propagated first.
+# their groups came 0.6 ns later. Every group net over 160 fF, branch net
+# over 270 fF and arm net over 400 fF on placement parasitics gets a second
+# driver of the same cell for half of its loads. The limits keep a tenth in
+# hand for legalization, which lengthened three branch nets past 300 fF in
+# the first trial. An arm's second inverter stays at the junction, so the
+# root net keeps its length. Nets of an ideal clock get no parasitics, so
+# the clocks are propagated first.
+proc driver_output {inst} {
+  return [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set split 0
-foreach {pattern limit} {clkbuf_group_* 180e-15 clkbuf_branch_* 300e-15} {
+foreach {pattern limit} {clkbuf_group_* 160e-15 clkbuf_branch_* 270e-15 clkinv_*st_clk_core 400e-15} {
   foreach driver [lmap inst [$block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}] {
-    set net [[$driver findITerm X] getNet]
+    set net [[driver_output $driver] getNet]
     if {[[sta::find_net [$net getName]] capacitance [sta::find_scene slow] max] <= $limit} continue
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [tree_item $iterm] : [continue]}}]
+    if {[llength $loads] < 2} continue
     lassign [split_groups $loads [expr {([llength $loads] + 1) / 2}]] kept moved
     lassign [group_centre $moved] x y
-    if {[string match clkbuf_branch_* $pattern]} {
+    if {![string match clkbuf_group_* $pattern]} {
       set y $spine_y
+    }
+    if {[string match clkinv_* $pattern]} {
+      set x $junction
     }
     set twin [tree_driver $block [[$driver getMaster] getName] [$driver getName]_twin $moved $x $y]
     [$twin findITerm A] connect [[$driver findITerm A] getNet]
@@ -347,7 +360,7 @@ proc late_arrival {pin} {
 
 sta::find_timing_cmd 1
 set arrivals {}
-foreach pin [sta::all_registers -clock_pins] {
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
   lappend arrivals [late_arrival $pin]
 }
 set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# shrink_picture.py  Half-size copy of the layout picture
+# shrink_picture.py  Half-size copy of a layout picture
 # ----------------------------------------------------------------------------
 
 import struct
