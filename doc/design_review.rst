@@ -169,7 +169,65 @@ self-checking top-level testbench.
 |      | half-copied rank.                  |          | LINK_START.                    |                          |
 +------+------------------------------------+----------+--------------------------------+--------------------------+
 
-3 Points found sound
+3 Clock tree review
+===================
+
+The designed clk_core tree of specification section 12 was reviewed before its first full run, by a
+reading that had no part in it and that worked from the requirements, the section and the tree built on
+run 008's placement. Its findings T1 to T7 are listed below with the run that covers each. It found the
+polarity sound (two inversions at each of the 8,509 sinks), the clock-pin slew at tt within 129 ps, and
+gated and ungated registers balanced within 0.06 ns on average.
+
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| ID   | Failing case                       | Severity | Fix                            | Covered by               |
++======+====================================+==========+================================+==========================+
+| T1   | Each clone takes the enable net of | high     | None in the tree. Setup repair | run 010 sign-off (slack) |
+|      | its gate, so the enables of the    |          | of the clock-tree stage        |                          |
+|      | skid and burst-queue slot gates    |          | buffers the enables, and the   |                          |
+|      | reach 109 to 158 clones over most  |          | trial read +0.09 ns after it.  |                          |
+|      | of the central band. After slew    |          |                                |                          |
+|      | repair alone, the gating check at  |          |                                |                          |
+|      | a clone read -3.31 ns at ss on     |          |                                |                          |
+|      | placement parasitics.              |          |                                |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| T2   | The east arm drove 26 branch       | medium   | Arm nets over 400 fF get a     | run 010 sign-off         |
+|      | inputs and 300 fF of wire, 506 fF  |          | second inverter at the         | (clocks, electrical)     |
+|      | in all, with 0.52 ns of slew at    |          | junction (east arm 297 fF and  |                          |
+|      | ss, over the trunk rule of 0.5 ns. |          | 414 fF in the trial).          |                          |
+|      | The arm nets were not among the    |          |                                |                          |
+|      | split nets.                        |          |                                |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| T3   | Group nets whose leaves are all    | medium   | Section 12 lists them as trunk | run 010, make trunk-     |
+|      | clkbuf_8 and leaf nets that drive  |          | nets, since the trunk rule     | report                   |
+|      | only a port delay buffer drive     |          | holds every net that drives    |                          |
+|      | only buffers, so the flow routes   |          | only buffers.                  |                          |
+|      | them as trunk nets, against the    |          |                                |                          |
+|      | section's list of trunk nets.      |          |                                |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| T4   | The SRAM clock pins arrive 0.2 to  | medium   | Not fixed. The port budgets do | run 010 sign-off (slack) |
+|      | 0.45 ns before the registers'      |          | not count from the macros, and |                          |
+|      | mean, because each SRAM buffer     |          | setup and hold repair covers   |                          |
+|      | drives one pin.                    |          | their paths.                   |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| T5   | The split ran before legalization  | low      | The limits are a tenth below   | tree trial on run 008's  |
+|      | with no margin, and three branch   |          | the targets (160 fF and 270    | placement                |
+|      | nets ended at 319 to 324 fF.       |          | fF).                           |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| T6   | The section's figures already      | low      | The table gives one column     | tree trial on run 008's  |
+|      | carried the constraints' derates   |          | with the constraints' derates, | placement                |
+|      | and were labelled as underated,    |          | and the mean counts clk_core   |                          |
+|      | and the port step's mean counted   |          | registers only.                |                          |
+|      | the pclk registers.                |          |                                |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| T7   | A gate without loads stops the     | low      | Gates without loads are        | tree trial on run 008's  |
+|      | script in split_groups, and a      |          | skipped, nets with fewer than  | placement                |
+|      | heavy net with one load stops it   |          | two loads are not split, and   |                          |
+|      | in group_centre. The section       |          | the section was corrected.     |                          |
+|      | stated arm lengths from the pin    |          |                                |                          |
+|      | and one depth for every register.  |          |                                |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+
+4 Points found sound
 ====================
 
 The readings also checked the following points and found them sound:
