@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Repair of the routed design on extracted parasitics
+# eco.tcl  Repair of the routed design on sign-off parasitics
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -14,19 +14,67 @@ proc elapsed {} {
 }
 
 # ============================================================================
-# Extraction
+# Parasitics
 # ============================================================================
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $build/5_3_eco_input.spef
-read_spef  $build/5_3_eco_input.spef
+# The fill stage's extraction of this layout, with the kit's max-RC rules at
+# the slow corner and min-RC rules at the fast one, as sign-off extracts it.
+# Fill adds only filler cells and supply connections, so it covers every
+# signal net here. Nothing is extracted in this session: extract_parasitics
+# rewrites every wire of the database in its own order, and the detailed
+# router then reads shorts and unconnected pins on nets that were never
+# touched.
+read_spef -corner slow $build/final_slow.spef
+read_spef -corner fast $build/final_fast.spef
+puts "eco: parasitics read after [elapsed]"
 
-puts "eco: extracted after [elapsed]"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-puts "eco: before repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-report_check_types -max_fanout -violators
+# SRAM inputs
+# The kit's SRAM view limits the transition at its address and write mask
+# pins to 0.04 ns, and the flow's copy of the view leaves the limit out.
+set sram_slew_limit 0.04
+set srams [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $sram_cell ? $inst : [continue]}
+}]
+proc sram_slew_misses {} {
+  set misses {}
+  foreach sram $::srams {
+    set name [string map {\\ {}} [$sram getName]]
+    foreach iterm [$sram getITerms] {
+      set terminal [[$iterm getMTerm] getName]
+      if {![regexp {^(addr[01]|wmask0)\[} $terminal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins $name/$terminal]
+      set slew [get_property $pin slew_max]
+      if {$slew > $::sram_slew_limit} {
+        lappend misses [list $iterm $slew]
+      }
+    }
+  }
+  return $misses
+}
+
+proc report_figures {stage} {
+  foreach scene {slow fast} {
+    set corner [sta::find_scene $scene]
+    set report $::build/reports/5_3_eco_${stage}_$scene.rpt
+    report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -violators > $report
+    set channel [open $report]
+    set violations [regexp -all {VIOLATED} [read $channel]]
+    close $channel
+    puts [format "eco: %-6s %-5s setup %8.4f  hold %8.4f  tns %9.4f ns  %d slew, capacitance and fanout violations" \
+      $stage $scene \
+      [expr {[sta::worst_slack_scene $corner max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $corner min] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}] \
+      $violations]
+  }
+  foreach miss [sram_slew_misses] {
+    lassign $miss iterm slew
+    puts [format "eco: %-6s SRAM pin %s/%s slew %.4f ns" $stage \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
+  }
+}
+report_figures before
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 
 # Cells and connections before repair
 set masters   [dict create]
@@ -50,6 +98,8 @@ foreach net [$block getNets] {
 # ============================================================================
 # Repair
 # ============================================================================
+remove_fillers
+
 # The incremental route stops with a heap underflow (GRT-0183) while a net
 # carries a non-default rule, so the trunk rule comes off until the
 # detailed route.
@@ -64,14 +114,13 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # SRAM read data
-# A dout1 pin over the macro Liberty's limits (27.6 fF, fanout 4) gets a
-# buf_8 beside it, which then drives the whole net.
-set dout_limit  0.0276e-12
+# A dout1 pin within 5% of the macro Liberty's limits (27.6 fF, fanout 4)
+# gets a buf_8 beside it, which then drives the whole net.
+set dout_limit  [expr {0.95 * 0.0276e-12}]
 set dout_fanout 4
 set dout_buffers 0
-foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getName] ne $sram_cell} continue
-  foreach iterm [$macro getITerms] {
+foreach sram $srams {
+  foreach iterm [$sram getITerms] {
     if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     set net_name [[$iterm getNet] getName]
     set net  [get_nets $net_name]
@@ -79,7 +128,7 @@ foreach macro [$block getInsts] {
     set fanout [expr {[llength [[$iterm getNet] getITerms]] - 1}]
     if {$load <= $dout_limit && $fanout <= $dout_fanout} continue
     lassign [$iterm getAvgXY] found x y
-    set name [string map {. _ / _ [ _ ] {} \\ {}} "[$macro getName]_[[$iterm getMTerm] getName]"]
+    set name [string map {. _ / _ [ _ ] {} \\ {}} "[$sram getName]_[[$iterm getMTerm] getName]"]
     insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_8 -location [list [um $x] [um $y]] \
       -buffer_name ${name}_buffer -net_name ${name}_buffered
     incr dout_buffers
@@ -87,21 +136,43 @@ foreach macro [$block getInsts] {
 }
 puts "eco: $dout_buffers dout1 buffers"
 
+# SRAM input transitions
+# The nets that miss the limit are routed again. Their driver stands beside
+# the pin, so the miss comes from a detour in the route, and a fresh global
+# route of the net only is needed. Reconnecting the pin marks it for that,
+# and the net is kept from repair again afterwards.
+set sram_nets {}
+foreach miss [sram_slew_misses] {
+  set iterm [lindex $miss 0]
+  set net [$iterm getNet]
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $net setDoNotTouch 1
+  lappend sram_nets [$net getName]
+}
+puts "eco: [llength $sram_nets] SRAM input nets routed again"
+
 # The address drivers are released for the slew repair only, as in the
 # global route stage, since repair cannot buffer the nets that feed them
-# while they are kept (RSZ-3006). Long wires are routed already and are
-# not split again.
+# while they are kept (RSZ-3006).
 set address_drivers [get_cells *_addr*_driver*]
 unset_dont_touch $address_drivers
 repair_design -slew_margin 10 -cap_margin 10
 set_dont_touch $address_drivers
-repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 0.05
 
-# Hold in scan shift is left to a session of its own. Read over the
-# functional constraints, the shift constraints stop at the first port
-# delay with a reference pin, which OpenSTA cannot replace.
+# The recovery path from the rank register to the timer counter is closed
+# in the RTL, where sizing alone would only stack upsized cells on it, so
+# the setup repair leaves it out.
+set rank_registers  [get_cells {recovery.seq_rank*}]
+set timer_registers [get_cells {recovery.timer*}]
+set_false_path -setup -from $rank_registers -to $timer_registers
+repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap,buffer"
+unset_path_exceptions -setup -from $rank_registers -to $timer_registers
+
+repair_timing -hold -hold_margin 0.02
 puts "eco: repaired after [elapsed]"
+report_figures repair
 
 # ============================================================================
 # Placement
@@ -134,6 +205,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Supply pins of new cells
+# global_connect passes over kept cells, as in the fill stage.
+unset_dont_touch $address_drivers
+global_connect
+set_dont_touch $address_drivers
+
 # Changes
 set added 0
 set resized 0
@@ -156,43 +233,28 @@ puts "eco: $added cells added, $removed removed, $resized resized, $moved moved"
 
 # Wires
 # A net keeps its wire only if it has the same pins as before and none of
-# them moved or changed size. The router also stops (DRT-1010) on a wire
-# that it wrote itself where a path turns at a point with an extension, so
-# every wire with such a point is routed again.
-proc has_extension {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set rerouted 0
-set extended 0
+# them moved or changed master.
+set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set wire [$net getWire]
-  set dirty [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+  set dirty [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]
+                   || $name in $sram_nets}]
   foreach iterm [$net getITerms] {
     if {[dict exists $changed [[$iterm getInst] getName]]} {
       set dirty 1
     }
   }
-  if {!$dirty && $wire ne "NULL" && [has_extension $wire]} {
-    set dirty 1
-    incr extended
-  }
   if {!$dirty} continue
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
+  lappend rerouted $name
 }
-puts "eco: $rerouted nets to route again, $extended of them for extension points"
+puts "eco: [llength $rerouted] nets to route again"
+set channel [open $build/reports/5_3_eco_nets.txt w]
+puts $channel [join $rerouted \n]
+close $channel
 
 global_route -end_incremental -allow_congestion
 foreach item $trunks {
@@ -204,36 +266,27 @@ puts "eco: global route after [elapsed]"
 # ============================================================================
 # Detailed route
 # ============================================================================
+# Nets that kept their wires are read as routed, and the router's first
+# iterations route only the others.
 set_routing_layers -signal met1-met5 -clock met1-met5
 detailed_route \
   -output_drc $build/reports/5_3_eco_drc.rpt \
   -verbose 1
 puts "eco: detailed route after [elapsed]"
 
-# Rerouted nets can break the antenna rule again, so the repair of the
-# detailed route stage is repeated here.
+# Antennas
+set diode_master sky130_fd_sc_hd__diode_2
 set round 0
 while {[check_antennas -report_file $build/reports/5_3_eco_antennas_$round.rpt] > 0 && $round < 2} {
   incr round
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -diode_only
+  repair_antennas $diode_master -iterations 1 -diode_only
   detailed_route \
     -output_drc $build/reports/5_3_eco_drc_$round.rpt \
     -verbose 1
+  puts "eco: antenna round $round after [elapsed]"
 }
 set antennas [check_antennas -report_file $build/reports/5_3_eco_antennas.rpt]
 puts "eco: $antennas antenna violations after $round repair rounds"
 
-# ============================================================================
-# Timing after the ECO
-# ============================================================================
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-read_spef  $build/5_3_eco.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-puts "eco: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-report_check_types -max_fanout -violators
 puts "eco: done after [elapsed]"
-
 write_db $build/5_3_eco.odb

@@ -96,10 +96,16 @@ $(RIS_BUILD)/4_3_shift_hold.stamp: $(RIS_ROOT)/constraints/shift.sdc
 $(eval $(call ris_stage,5_2_route,detail_route,5_1_global_route))
 $(eval $(call ris_stage,final,fill,5_2_route))
 
-# The repair of the routed database on extracted parasitics stands apart
-# from the chain for now: its detailed route begins with a full first
-# iteration, about 30 minutes, and each antenna round after it another.
-$(eval $(call ris_stage,5_3_eco,eco,5_2_route))
+# The repair of the routed database reads the fill stage's extraction and
+# stands apart from the chain for now: its detailed route of about 1,000
+# changed nets took 46 minutes on run 008's database, and each antenna round
+# after it about 20 more.
+$(RIS_BUILD)/5_3_eco.stamp: $(RIS_BUILD)/5_2_route.odb $(RIS_BUILD)/final.odb $(RIS_ROOT)/flow/eco.tcl $(RIS_COMMON) FORCE
+	$(call write_stamp,5_3_eco)
+
+$(RIS_BUILD)/5_3_eco.odb: $(RIS_BUILD)/5_3_eco.stamp
+	@mkdir -p $(RIS_BUILD)/logs $(RIS_BUILD)/reports
+	$(RIS_OPENROAD) -log $(RIS_BUILD)/logs/5_3_eco.log flow/eco.tcl
 
 .PHONY: floorplan place cts route final gds eco
 floorplan: $(RIS_BUILD)/2_5_pdn.odb

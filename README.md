@@ -84,7 +84,7 @@ is an estimate. The picture is made by `make picture` (flow/picture.tcl, then fl
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged v1.0. Its RTL, constraints and stage scripts are those of commit
+Release 1.0 is commit d4b3f36. Its RTL, constraints and stage scripts are those of commit
 d70d0d0, from which run 009 rebuilt everything in a clean checkout with build/ empty; the commits after
 it change only the views scripts and their make targets, the integration notes, the tests and the
 records, so no stage of the layout ran again. The release run took 2 h
