@@ -47,8 +47,8 @@ obstruction covers it as well.
 ========
 
 The Damavand-RIS Specification holds the clk_core insertion delay to every flip-flop and macro clock
-pin within 4.0 ns at ss_100C_1v60 with derates; the routed layout does not meet it yet (signoff/pending,
-insertion_report). The clock arrival at the block's registers on the routed layout of run 009 is given
+pin within 4.0 ns at ss_100C_1v60 with derates, and the routed layout of run 010 meets it (2.197 ns to
+2.910 ns, make insertion-report). The clock arrival at the block's registers on that layout is given
 below, from the sign-off timing of that run with the inputs driven by sky130_fd_sc_hd__buf_2. Each figure is midway
 between the early and late arrival of a register, and the mean is taken over every register of the
 clock.
@@ -58,12 +58,12 @@ clock.
 =============  ========  ==================  =========  ================
 Corner         Clock     Range (ns)          Mean (ns)  Port registers
 =============  ========  ==================  =========  ================
-ss_100C_1v60   clk_core  3.381 to 4.662          3.894  3.425 to 4.662
-ss_100C_1v60   pclk      0.862 to 0.884          0.874  0.863 to 0.884
-tt_025C_1v80   clk_core  1.843 to 2.546          2.119  1.864 to 2.546
-tt_025C_1v80   pclk      0.482 to 0.496          0.490  0.482 to 0.495
-ff_n40C_1v95   clk_core  1.222 to 1.674          1.386  1.240 to 1.674
-ff_n40C_1v95   pclk      0.330 to 0.340          0.336  0.330 to 0.340
+ss_100C_1v60   clk_core  2.152 to 2.858          2.567  2.255 to 2.746
+ss_100C_1v60   pclk      0.868 to 0.888          0.880  0.868 to 0.888
+tt_025C_1v80   clk_core  1.205 to 1.578          1.417  1.275 to 1.539
+tt_025C_1v80   pclk      0.486 to 0.498          0.493  0.486 to 0.498
+ff_n40C_1v95   clk_core  0.819 to 1.053          0.953  0.867 to 1.031
+ff_n40C_1v95   pclk      0.333 to 0.341          0.337  0.333 to 0.341
 =============  ========  ==================  =========  ================
 
 .. end clocks
@@ -88,16 +88,16 @@ top, from the pin to the capture register with its setup time, may take up to th
 minimum of 0.0 ns leaves the capture register's hold time to the top. Sign-off counts these delays from one register of
 each clock that lies nearest the mean, at its late arrival for setup and its early arrival for hold.
 The SDC views carry them as plain numbers, with that arrival added to each input delay and taken from
-each output delay. The arrivals of run 009, as the func SDC views write them, are given below.
+each output delay. The arrivals of run 010, as the func SDC views write them, are given below.
 
 .. table arrivals
 
 =============  =====================  =====================
 Corner         clk_core late, early   pclk late, early
 =============  =====================  =====================
-ss_100C_1v60   4.167, 3.622 ns        0.937, 0.812 ns
-tt_025C_1v80   2.225, 2.013 ns        0.514, 0.465 ns
-ff_n40C_1v95   1.455, 1.316 ns        0.353, 0.319 ns
+ss_100C_1v60   2.745, 2.388 ns        0.942, 0.818 ns
+tt_025C_1v80   1.488, 1.346 ns        0.517, 0.468 ns
+ff_n40C_1v95   1.001, 0.905 ns        0.354, 0.321 ns
 =============  =====================  =====================
 
 .. end arrivals
@@ -120,7 +120,7 @@ The block takes 1.5% per rail (27 mV at 1.80 V) from the feed points to its cell
 controller top must hold its own drop, from its supply to the feed points at both ends of every met5
 strap, within the other 1.5%. The block's analysis assumes 5 mW per SRAM macro, 50 mW for the ten,
 and the logic power from the switching activity of the sustained workload run. On the routed layout of
-run 009 the block's drop is 7.46 mV (0.41%) on VDD and 7.11 mV (0.40%) on VSS at the typical corner,
+run 010 the block's drop is 7.42 mV (0.41%) on VDD and 7.15 mV (0.40%) on VSS at the typical corner,
 which rests on the assumed macro power and is an estimate.
 
 6 Resets
@@ -153,14 +153,12 @@ scan_in[k] and end at scan_out[k], and each lies in one clock domain.
 =====  ========  ==========  ====================================
 Chain  Clock     Flip-flops  Pins (north edge, x)
 =====  ========  ==========  ====================================
-0      clk_core  1,212       one strip of the seven, west to east
-1-6    clk_core  1,212 or    the next strips, 410 um apart
-                 1,213 each
+0      clk_core  1,213       one strip of the seven, west to east
+1-6    clk_core  1,213 each  the next strips, 410 um apart
 7      pclk      139         beside the APB pins
 =====  ========  ==========  ====================================
 
-The counts are those that make scan-sim traced and shifted on run 009 (8,628 flip-flops: chains 0 and
-3 hold 1,212, chains 1, 2, 4, 5 and 6 hold 1,213). In shift mode the tester holds test_mode and
+The counts are those that make scan-sim traced and shifted on run 010 (8,630 flip-flops). In shift mode the tester holds test_mode and
 scan_en at 1 and clocks both clk_core and pclk at 20 MHz, with a budget of 20.0 ns on scan_in and
 scan_out counted from the chain's own clock. test_mode makes each reset synchronizer pass its raw
 reset port, so the tester controls every reset directly, and scan_en holds both chip selects of every
@@ -365,8 +363,8 @@ integration_tables.rst              the tables of sections 3, 4, 13.1 and 13.2 (
 ==================================  ======================================================================
 
 The GDS read-back fails unless the top cell is damavand_ris alone, every master placed in the DEF is a
-cell of the GDS with shapes, and each is placed as often as in the DEF. For run 009 it found 168
-masters and 419,250 instances, among them the ten SRAM macros with 4,083,009 shapes each.
+cell of the GDS with shapes, and each is placed as often as in the DEF. For run 010 it found 164
+masters and 432,705 instances, among them the ten SRAM macros with 4,083,009 shapes each.
 
 The SPEF of each corner is extracted with the kit's OpenRCX rules for that corner: maximum at
 ss_100C_1v60, nominal at tt_025C_1v80 and minimum at ff_n40C_1v95, the same rules that sign-off uses.
@@ -384,30 +382,30 @@ the table below sets the setup and hold slacks through four ports beside the sig
 =============  ==============  =====  ========  ========  ==========
 Corner         Port            Check  View      Sign-off  Difference
 =============  ==============  =====  ========  ========  ==========
-ss_100C_1v60   fe_wdata[122]   setup    4.1004    4.1004     +0.0000
-ss_100C_1v60   fe_wdata[122]   hold     1.2894    1.2894     +0.0000
-ss_100C_1v60   sch_cmd[21]     setup    6.6345    6.6345     +0.0000
-ss_100C_1v60   sch_cmd[21]     hold     0.7125    0.7125     +0.0000
-ss_100C_1v60   apb_paddr[10]   setup   20.6571   20.6571     +0.0000
-ss_100C_1v60   apb_paddr[10]   hold     1.2282    1.2282     +0.0000
-ss_100C_1v60   apb_prdata[27]  setup   21.5924   21.5924     +0.0000
-ss_100C_1v60   apb_prdata[27]  hold     0.9282    0.9281     +0.0001
-tt_025C_1v80   fe_wdata[122]   setup    5.5021    5.5021     +0.0000
-tt_025C_1v80   fe_wdata[122]   hold     0.8050    0.8050     +0.0000
-tt_025C_1v80   sch_cmd[21]     setup    7.1519    7.1519     +0.0000
-tt_025C_1v80   sch_cmd[21]     hold     0.3511    0.3511     +0.0000
-tt_025C_1v80   apb_paddr[10]   setup   21.8150   21.8150     +0.0000
-tt_025C_1v80   apb_paddr[10]   hold     0.6071    0.6071     +0.0000
-tt_025C_1v80   apb_prdata[27]  setup   22.2275   22.2275     +0.0000
-tt_025C_1v80   apb_prdata[27]  hold     0.4445    0.4445     +0.0000
-ff_n40C_1v95   fe_wdata[122]   setup    6.0100    6.0100     +0.0000
-ff_n40C_1v95   fe_wdata[122]   hold     0.4854    0.4854     +0.0000
-ff_n40C_1v95   sch_cmd[21]     setup    7.3098    7.3098     +0.0000
-ff_n40C_1v95   sch_cmd[21]     hold     0.2261    0.2261     +0.0000
-ff_n40C_1v95   apb_paddr[10]   setup   22.1629   22.1629     +0.0000
-ff_n40C_1v95   apb_paddr[10]   hold     0.3922    0.3922     +0.0000
-ff_n40C_1v95   apb_prdata[27]  setup   22.4340   22.4340     +0.0000
-ff_n40C_1v95   apb_prdata[27]  hold     0.2642    0.2642     +0.0000
+ss_100C_1v60   fe_wdata[122]   setup    4.3236    4.3236     +0.0000
+ss_100C_1v60   fe_wdata[122]   hold     1.3830    1.3828     +0.0002
+ss_100C_1v60   sch_cmd[21]     setup    6.2836    6.2836     +0.0000
+ss_100C_1v60   sch_cmd[21]     hold     0.9372    0.9375     -0.0003
+ss_100C_1v60   apb_paddr[10]   setup   20.6464   20.6464     +0.0000
+ss_100C_1v60   apb_paddr[10]   hold     1.2423    1.2423     +0.0000
+ss_100C_1v60   apb_prdata[27]  setup   21.5333   21.5334     -0.0001
+ss_100C_1v60   apb_prdata[27]  hold     0.9933    0.9933     +0.0000
+tt_025C_1v80   fe_wdata[122]   setup    5.5941    5.5938     +0.0003
+tt_025C_1v80   fe_wdata[122]   hold     0.8153    0.8157     -0.0004
+tt_025C_1v80   sch_cmd[21]     setup    6.9670    6.9673     -0.0003
+tt_025C_1v80   sch_cmd[21]     hold     0.4758    0.4755     +0.0003
+tt_025C_1v80   apb_paddr[10]   setup   21.8047   21.8047     +0.0000
+tt_025C_1v80   apb_paddr[10]   hold     0.6161    0.6161     +0.0000
+tt_025C_1v80   apb_prdata[27]  setup   22.2004   22.2004     +0.0000
+tt_025C_1v80   apb_prdata[27]  hold     0.4771    0.4771     +0.0000
+ff_n40C_1v95   fe_wdata[122]   setup    6.0778    6.0778     +0.0000
+ff_n40C_1v95   fe_wdata[122]   hold     0.5142    0.5142     +0.0000
+ff_n40C_1v95   sch_cmd[21]     setup    7.2158    7.2158     +0.0000
+ff_n40C_1v95   sch_cmd[21]     hold     0.2925    0.2924     +0.0001
+ff_n40C_1v95   apb_paddr[10]   setup   22.1565   22.1565     +0.0000
+ff_n40C_1v95   apb_paddr[10]   hold     0.3969    0.3969     +0.0000
+ff_n40C_1v95   apb_prdata[27]  setup   22.4184   22.4184     +0.0000
+ff_n40C_1v95   apb_prdata[27]  hold     0.2842    0.2842     +0.0000
 =============  ==============  =====  ========  ========  ==========
 
 .. end sdc
@@ -432,7 +430,7 @@ must not derate the block's instance again.
 
 The tables below set the main arcs of each model beside the same paths in the sign-off timing of the
 same database, as flow/integration_tables.py writes them (make integration-tables). The tables of
-sections 3, 4, 13.1 and 13.2 are written by that script, here from run 009's database and sign-off
+sections 3, 4, 13.1 and 13.2 are written by that script, here from run 010's database and sign-off
 run. A sign-off setup
 figure is the arc that its slack implies, which is the period less the setup uncertainty, the external
 delay, the late reference arrival of section 4 and the slack. A clock-to-output figure is the period
@@ -447,12 +445,12 @@ The figures at ss_100C_1v60 are given below (ns).
 =======================================  ======  ========  ==========
 Path                                     Model   Sign-off  Difference
 =======================================  ======  ========  ==========
-front-end input setup (fe_wdata[122])    -1.253    -1.334      +0.081
-scheduler clock-to-output (sch_cmd[21])   4.997     5.166      -0.169
-APB input setup (apb_paddr[10])           1.249     1.206      +0.043
-APB clock-to-output (apb_prdata[27])      2.048     2.145      -0.097
-clk_core to port registers, earliest      2.817     3.425      -0.608
-clk_core to port registers, latest        4.795     4.662      +0.133
+front-end input setup (fe_wdata[122])     0.115    -0.136      +0.250
+scheduler clock-to-output (sch_cmd[21])   3.710     4.094      -0.385
+APB input setup (apb_paddr[10])           1.265     1.212      +0.054
+APB clock-to-output (apb_prdata[27])      2.104     2.209      -0.105
+clk_core to port registers, earliest      1.631     2.255      -0.624
+clk_core to port registers, latest        2.639     2.746      -0.107
 =======================================  ======  ========  ==========
 
 The figures at tt_025C_1v80 are given below (ns).
@@ -460,12 +458,12 @@ The figures at tt_025C_1v80 are given below (ns).
 =======================================  ======  ========  ==========
 Path                                     Model   Sign-off  Difference
 =======================================  ======  ========  ==========
-front-end input setup (fe_wdata[122])    -0.747    -0.794      +0.047
-scheduler clock-to-output (sch_cmd[21])   2.616     2.706      -0.090
-APB input setup (apb_paddr[10])           0.496     0.471      +0.025
-APB clock-to-output (apb_prdata[27])      1.037     1.086      -0.050
-clk_core to port registers, earliest      1.582     1.864      -0.282
-clk_core to port registers, latest        2.566     2.546      +0.020
+front-end input setup (fe_wdata[122])    -0.003    -0.149      +0.146
+scheduler clock-to-output (sch_cmd[21])   1.940     2.154      -0.214
+APB input setup (apb_paddr[10])           0.510     0.478      +0.031
+APB clock-to-output (apb_prdata[27])      1.062     1.117      -0.055
+clk_core to port registers, earliest      0.932     1.275      -0.343
+clk_core to port registers, latest        1.423     1.539      -0.116
 =======================================  ======  ========  ==========
 
 The figures at ff_n40C_1v95 are given below (ns).
@@ -473,12 +471,12 @@ The figures at ff_n40C_1v95 are given below (ns).
 =======================================  ======  ========  ==========
 Path                                     Model   Sign-off  Difference
 =======================================  ======  ========  ==========
-front-end input setup (fe_wdata[122])    -0.501    -0.532      +0.031
-scheduler clock-to-output (sch_cmd[21])   1.719     1.778      -0.059
-APB input setup (apb_paddr[10])           0.302     0.284      +0.018
-APB clock-to-output (apb_prdata[27])      0.686     0.719      -0.033
-clk_core to port registers, earliest      1.021     1.240      -0.219
-clk_core to port registers, latest        1.685     1.674      +0.011
+front-end input setup (fe_wdata[122])    -0.032    -0.146      +0.113
+scheduler clock-to-output (sch_cmd[21])   1.271     1.418      -0.148
+APB input setup (apb_paddr[10])           0.310     0.289      +0.021
+APB clock-to-output (apb_prdata[27])      0.701     0.736      -0.035
+clk_core to port registers, earliest      0.631     0.867      -0.236
+clk_core to port registers, latest        0.943     1.031      -0.089
 =======================================  ======  ========  ==========
 
 .. end models
@@ -504,5 +502,5 @@ The following figures in these notes and in the views rest on assumptions and ar
   Sign-off and the timing models take it at its typical delays with the derates of the constraints
   (1.15 late and 0.90 early at ss_100C_1v60).
 * The IR drop of section 5, which assumes 5 mW for each SRAM macro.
-* The clock arrivals and arcs of sections 3, 4 and 13, which are those of run 009's database, the
+* The clock arrivals and arcs of sections 3, 4 and 13, which are those of run 010's database, the
   released one.

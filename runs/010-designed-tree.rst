@@ -25,10 +25,10 @@ scan stitch and repair                   19:50:08  7.2 min
 detailed placement                       19:50:46  0.6 min
 clock tree, repair, shift hold           19:59:01  8.3 min
 global route, repair and antennas        20:08:18  9.3 min
-detailed route and antenna rounds        21:52     about 104 min
-fill, extraction and GDS                 21:57     about 5 min
-whole sign-off                           22:36     about 39 min
-own checks                               22:47     about 11 min
+detailed route and antenna rounds        21:32:33  84.3 min
+fill, extraction and GDS                 21:36:17  3.7 min
+whole sign-off                           22:32:58  56.7 min
+own checks                               22:46:05  13.1 min
 =======================================  ========  ========
 
 Clock tree

@@ -8,3 +8,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 007-first-full-pass,2026-12-23,GDS and whole sign-off,-0.661,-12.860,-0.399,0,"22,693 router markers, 5,350 DRC",585723,three detailed-route iterations; whole sign-off SIGNOFF FAIL; hold -0.399 is shift mode (func +0.094)
 008-closure-pass,2026-12-23,GDS and whole sign-off,-0.593,-14.250,-0.001,4316 allowed,0 router markers; 0 DRC; 0 LVS,644530,density 0.40 and padding; post-route antennas (4803 diodes); SIGNOFF FAIL only on stale rows for routing/drc/lvs
 009-release,2026-12-23,GDS and whole sign-off,-0.593,-14.250,-0.001,4316 allowed,0 router markers; 0 DRC; 0 LVS,644528,release run from a clean checkout of d70d0d0; repeats run 008; SIGNOFF OPEN (antenna, slack, clocks, electrical)
+010-designed-tree,2026-12-23,GDS and whole sign-off,-0.871,-16.131,0.090,0,"1 router marker (met5 short); 0 DRC; LVS fails on the short",664475,release run of 1.1 from a clean checkout of 5b2d21b; designed clock tree; flow final timing equals sign-off at ss and ff; SIGNOFF FAIL
