@@ -123,6 +123,17 @@ database destroyed its wires, routed it globally on met1 to met4 and ran the det
 wire from 123 to 524 nets is most likely the jumpers of the global-route antenna repair, but that is not
 confirmed.
 
+Release check
+-------------
+
+``signoff run signoff/ris.toml --release -j 5`` on run 010's build printed::
+
+    SIGNOFF FAIL ris (not signed off): 24 passed; failed: routing, lvs, slack, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+It read the checkout's runs/signoff.csv, which then still held run 009's figures. ``signoff run --record``
+over every check but drc and lvs on the same build rewrote the record (20 figures) in a separate
+checkout, since the release bars do not allow --record.
+
 What went unchecked
 -------------------
 

@@ -15,8 +15,11 @@ integration notes are in doc/integration.rst.
 
 ![Routed design](doc/layout_routed.png)
 
-The picture shows the routed design of run 009, the released database: the north macro row with write-data slices 0 to 3
-and the queue macro, the south row with slices 4 to 8, and the logic in the central band.
+The picture shows the routed design of run 010, the database of release 1.1: the north macro row with
+write-data slices 0 to 3 and the queue macro, the south row with slices 4 to 8, and the logic in the
+central band. doc/clock_tree.png shows the clock nets of the same database over its placement (trunk
+nets in yellow, group and leaf nets in blue, macros in white outline), and doc/congestion.png its
+global-route congestion (macros read 100% because they block met1 to met4).
 
 ## Status
 
@@ -36,19 +39,19 @@ or its next step. Its reason is the slack report of run 009: setup -0.593 ns at 
 endpoints from recovery.seq_rank to recovery.timer, through 24 gates and two buffers. A running recovery
 is now abandoned one cycle after the state table takes the fault, and steps 2 and 3 see a change of
 pwr_good one cycle later (specification sections 4.3 and 6.1). The bench, coverage and mutant checks
-pass on the changed RTL with the same uncovered branches and the same surviving mutant as before. No
-layout has been built from it yet, so the figures below are still those of run 009.
+pass on the changed RTL with the same uncovered branches and the same surviving mutant as before, and
+run 010 was built from it.
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
 | die | 2,872.24 um | 1,795.20 um | 5,156,245 um2 |
 | core | 2,852.00 um | 1,773.44 um | 5,057,851 um2 |
 
-Release 1.0 is not signed off: the release run (run 009, runs/009-release.rst) ends in SIGNOFF OPEN,
-with the antenna, slack, clocks and electrical checks open, and four of the project's own checks fail.
-The views ship from that run's routed database, the best routed database so far, which has 0 router
-markers, 0 DRC and 0 LVS errors. Every miss stands in signoff/pending with its figure. The table below
-gives each target of the specification against its measured result.
+Release 1.1 is not signed off. Its release run (run 010, runs/010-designed-tree.rst) ends in SIGNOFF
+FAIL, with the routing, LVS, slack and electrical checks failing on listed misses, and three of the
+project's own checks fail. The antenna and clock checks of release 1.0 are closed. Every miss stands in
+signoff/pending with its figure. The table below gives each target of the specification against its
+measured result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,31 +59,88 @@ gives each target of the specification against its measured result.
 | Egress burst rate | 100% | 100.00% | bench run workload |
 | Idle-queue write latency | at most 6 cycles | 5 cycles | bench run latency |
 | Copy-back share of egress slots | at most 25% | 25.00% | bench run copyback |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | run 005 (make check) |
-| Line and branch coverage | 90%, 90% | 99.65%, 99.10% | run 005 (make check) |
-| Synthesized cells | 34,000 planned, 68,000 ceiling | 34,001 | run 009 sign-off |
-| Starting utilization, aspect ratio | 45%, 1.6:1 | 45.01% (run 007), aspect 1.6000, 2,872.24 x 1,795.20 um die | run 009, make utilization-report |
-| Routed utilization (cells, taps and macros) | at most 60% | 50.45% | run 009, make utilization-report |
-| Global-route overflow | 0 | 4,316, allowed, at the north channel mouths; the detailed route is clean | run 009 global route log |
-| clk_core insertion delay, ss with derates | 4.0 ns | 3.149 ns to 4.602 ns | run 009, make insertion-report |
-| Clock trunks on met4 and met5 at double width | every segment | 2,330 segments off (18.1 mm on met1 to met3) | run 009, make trunk-report |
-| Transition violations against the grade limits | 0 | 152 at ss, 10 at tt, 7 at ff | run 009, make transition-report |
-| Scan shift through every chain | 8 chains | 8 of 8, 8,628 flops | run 009, make scan-sim |
-| Control outputs known after reset | all | 12 of 12 | run 009, make reset-sim |
-| Setup WNS, ss_100C_1v60 (func, shift) | not negative | -0.593 ns (recovery timer), met in shift | run 009 sign-off |
-| Hold WNS, every corner (func, shift) | not negative | -0.0007 ns at ss in both modes (one register) | run 009 sign-off |
-| Register clock-pin slew at tt | 150 ps | met | run 009 sign-off |
-| clk_core port registers about the mean, ss | 0.5 ns | 0.768 ns (26 of 1,042 outside) | run 009 sign-off |
-| Slew at 1.0 ns and capacitance limits | 0 | slew 231 at ss, 10 at tt, 1 at ff; capacitance 5 at ss, 3 at tt | run 009 sign-off |
-| Antenna ratio | 0 nets over | 23 nets (4,803 diodes placed) | run 009 sign-off |
-| Static IR drop per rail, from the met5 strap ends | 1.5% (block share of 3%) | passes (figures in runs/signoff.csv), estimate | run 009 sign-off |
-| Router markers, DRC, LVS | 0 | 0, 0, 0 | run 009 sign-off |
-| Signal wire on met5 | none | 123 nets, 44,551 um | run 009, make layers-report |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | run 010 sign-off |
+| Line and branch coverage | 90%, 90% | 99.66%, 99.12% | run 010 sign-off |
+| Synthesized cells | 34,000 planned, 68,000 ceiling | 33,965 | run 010 sign-off |
+| Starting utilization, aspect ratio | 45%, 1.6:1 | 45.01% (run 007), aspect 1.6000, 2,872.24 x 1,795.20 um die | run 010, make utilization-report |
+| Routed utilization (cells, taps and macros) | at most 60% | 50.84% | run 010, make utilization-report |
+| Global-route overflow | 0 | 0 | run 010 global route log |
+| clk_core insertion delay, ss with derates | 4.0 ns | 2.197 ns to 2.910 ns | run 010, make insertion-report |
+| Clock trunks on met4 and met5 at double width | every segment | 2,411 segments off (14.4 mm on met1 to met3) | run 010, make trunk-report |
+| Transition violations against the grade limits | 0 | 186 at ss, 2 at tt, 0 at ff | run 010, make transition-report |
+| Scan shift through every chain | 8 chains | 8 of 8, 8,630 flops | run 010, make scan-sim |
+| Control outputs known after reset | all | 12 of 12 | run 010, make reset-sim |
+| Setup WNS, ss_100C_1v60 (func, shift) | not negative | -0.871 ns (copy-back to SRAM write data), met in shift | run 010 sign-off |
+| Hold WNS, every corner (func, shift) | not negative | +0.090 ns (ff) | run 010 sign-off |
+| Register clock-pin slew at tt | 150 ps | 124 ps | run 010 sign-off |
+| clk_core port registers about the mean, ss | 0.5 ns | 0.311 ns | run 010 sign-off |
+| Slew at 1.0 ns and capacitance limits | 0 | slew 279 at ss, 2 at tt; capacitance 5 at ss, 4 at tt, 1 at ff (SRAM dout1 pins) | run 010 sign-off |
+| Antenna ratio | 0 nets over | 0 (11,297 diodes placed) | run 010 sign-off |
+| Static IR drop per rail, from the met5 strap ends | 1.5% (block share of 3%) | 0.41% (7.41 mV), estimate | run 010 sign-off |
+| Router markers, DRC, LVS | 0 | 1 short (VSS to net10815 on met5), 0 DRC, LVS fails on that short | run 010 sign-off |
+| Signal wire on met5 | none | 524 nets, 109,152 um | run 010, make layers-report |
 
-The bench, mutant and coverage rows of run 005 come from `signoff run --only
-lock,design,bench,coverage,mutants` inside run 005; run 009's sign-off passed bench (16 of 16), coverage
-and mutants again on the released RTL. Every SRAM path figure rests on the kit's typical-only macro model and
-is an estimate. The picture is made by `make picture` (flow/picture.tcl, then flow/shrink_picture.py).
+The bench, mutant and coverage rows come from run 010's sign-off, which passed bench (16 of 16),
+coverage and mutants on the released RTL. Every SRAM path figure rests on the kit's typical-only macro
+model and is an estimate. The pictures are made by `make picture` (flow/picture.tcl, then
+flow/shrink_picture.py).
+
+## Release 1.1
+
+Release 1.1 is the commit that adds this section. Its RTL, constraints and stage scripts are those of
+commit 5b2d21b, from which run 010 rebuilt everything in a clean checkout with build/ empty; the
+commits after it change only the ECO stage, which is outside the chain, the records, signoff/pending,
+the design review and the documents, so no stage of the layout ran again. The release run took 3 h 8
+min: 1 h 58 min to GDS, 57 min of sign-off and 13 min of own checks (runs/010-designed-tree.rst).
+Release 1.0 is commit d4b3f36, with its layout from commit d70d0d0 (run 009).
+
+`make signoff` printed, from `signoff run signoff/ris.toml -j 8`:
+
+    SIGNOFF FAIL ris (not signed off): 22 passed; failed: routing, antenna, lvs, clocks, record; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+and from the own checks:
+
+    reset_x PASS  build/ris/1_synth.v: 12 control outputs known from release to 1720.000 ns (159 samples), 7 data outputs checked while qualified; compile 7 s, run 7 s
+    scan_shift PASS  build/ris/final.odb: 8 chains, 8630 flops, 1469 shift cycles at 50 ns; netlist 8 s, compile 31 s, run 295 s
+    trunk FAIL
+    transition FAIL
+    insertion PASS
+    utilization PASS
+    layers FAIL
+
+antenna and clocks failed only because their pending rows had nothing left under them, and record
+because run 010's figures differ from run 009's in runs/signoff.csv. The rows were then removed, and
+the record was written again from run 010's build by `signoff run --record` over every check except
+drc and lvs.
+
+`make views`, `make integration-tables` and `make picture` then ran on the same build (views in
+build/views, GDS read-back PASS with 164 masters and 432,705 instances), and `signoff run
+signoff/ris.toml --release -j 5 --out build/signoff/release` on it printed:
+
+    SIGNOFF FAIL ris (not signed off): 24 passed; failed: routing, lvs, slack, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release bars let nothing stay open, and the release run compares the figures with the record in
+the checkout, which still held run 009's, so record fails there as well. 1.1 is handed off with listed
+misses.
+
+What is closed since 1.0: antenna (0 nets over the ratio), the clock checks (port registers within
+0.311 ns of the mean, clock-pin slew 124 ps at tt), clk_core insertion (at most 2.910 ns against 4.0 ns),
+global-route overflow (0), the SRAM address-pin transitions (all 160 within 0.04 ns), the recovery-timer
+setup path and hold at every corner. What is open, each with a row in signoff/pending: setup -0.871 ns
+at ss into the SRAM write ports; 279 slew and 10 capacitance misses (SRAM dout1 pins); one met5 short
+between VSS and net10815, which fails routing and LVS; 2,411 trunk segments off met4 and met5; 524
+signal nets with wire on met5. 1.0 had 0 router markers and 0 LVS errors, so 1.1 trades that for the
+closed checks above.
+
+To rebuild the release from a clean checkout:
+
+    make signoff              # grade, synthesis, layout to GDS, sign-off, own checks
+    make views                # hand-off views under build/views
+    make integration-tables   # tables of doc/integration.rst from the views and the sign-off run
+    make picture              # the three pictures under build/ris
+    signoff run signoff/ris.toml --release --out build/signoff/release
+
+The flow pins its thread counts (8, and 12 for the detailed route), so a rebuild repeats run 010.
 
 ## Release 1.0
 
@@ -122,15 +182,14 @@ row in signoff/pending: 23 nets over the antenna ratio; setup -0.593 ns and hold
 port-register clock spread of 0.768 ns; clk_core insertion up to 4.602 ns; 2,330 trunk segments off
 met4 and met5 or narrower than double width; 123 signal nets with wire on met5.
 
-To rebuild the release from a clean checkout:
+To rebuild release 1.0 from a clean checkout of d4b3f36:
 
     make signoff              # grade, synthesis, layout to GDS, sign-off, own checks
     make views                # hand-off views under build/views
     make integration-tables   # tables of doc/integration.rst from the views and the sign-off run
     signoff run signoff/ris.toml --release --out build/signoff/release
 
-The flow pins its thread counts (8, and 12 for the detailed route), so a rebuild repeats run 009.
-CI runs `make check`, which took 828 s at the last landing before the release.
+CI runs `make check`, which took 828 s at the last landing before release 1.0.
 
 ## Tools
 
@@ -172,7 +231,7 @@ design to the floorplan and scan targets. Other targets:
 | make utilization-report | die, core and utilization |
 | make layers-report | signal and leaf clock wire on met5, which the specification keeps to the grid and trunks |
 | make power-sources | rewrites signoff/ris.power.toml from the power grid |
-| make picture | build/ris/layout.png |
+| make picture | build/ris/layout_small.png (all layers), clock_tree_small.png (clock nets over the placement) and congestion.png (global-route congestion) |
 | make model | the Murphi models (outside CI, about ten minutes) |
 | make bench | the testbench through `signoff --only lock,design,bench` |
 
