@@ -87,7 +87,7 @@ flow/shrink_picture.py).
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section. Its RTL, constraints and stage scripts are those of
+Release 1.1 is commit 83b058b. Its RTL, constraints and stage scripts are those of
 commit 5b2d21b, from which run 010 rebuilt everything in a clean checkout with build/ empty; the
 commits after it change only the ECO stage, which is outside the chain, the records, signoff/pending,
 the design review and the documents, so no stage of the layout ran again. The release run took 3 h 8
