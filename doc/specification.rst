@@ -730,15 +730,15 @@ north  APB, irq, test, pclk, presetn                    102   met2   2,800 um   
 
 The east edge is the densest. At a 2.7 um mean pitch its pins use about one met3 track in four (track
 pitch 0.68 um). The clock pins clk_core and pclk are met4 pins 0.6 um wide, so the clock trunk is on
-met4 or met5 at double width from the pin onwards, and each root buffer sits against its pin.
+met4 at double width from the pin onwards, and each root buffer sits against its pin.
 
 11.5 Power grid
 ---------------
 
 The grid has met1 rails, vertical met4 straps and horizontal met5 straps. A macro grid joins met5 to the
-supply rings of each SRAM (vccd1 and vssd1 on VDD and VSS). The straps leave met4 and met5 tracks free
-for the clock trunks at double width and double spacing. Signals use met1 to met4, and met5 carries only
-power straps and clock trunks.
+supply rings of each SRAM (vccd1 and vssd1 on VDD and VSS). The straps leave met4 tracks free for the
+clock trunks at double width and double spacing. Every net, clock trunks included, uses met1 to met4,
+and met5 carries only the power straps.
 
 The supply enters at the west and east ends of the met5 straps, where the controller top joins them,
 and these points are the sources for the IR-drop check. The requirement of 3% static drop per rail
@@ -773,18 +773,21 @@ following stage repairs functional setup and hold again on global-route parasiti
 12 Clock tree
 =============
 
-The clock trunk, from the root to the last buffer level above the leaves, is routed on met4 and met5 at
-double width and double spacing. On met4 that is 0.60 um width and 0.60 um spacing, and on met5 it is
-3.20 um and 3.20 um (twice the kit minimum of 0.30 um and 1.60 um). The trunk nets carry this as a
-non-default rule.
+The clock trunk, from the root to the last buffer level above the leaves, is routed at double width
+and double spacing. On met4 that is 0.60 um width and 0.60 um spacing, and on met5 it would be 3.20 um
+and 3.20 um (twice the kit minimum of 0.30 um and 1.60 um). The trunk nets carry this as a non-default
+rule. The trunks are routed on met4, with the signals on met1 to met4 below them, and met5 is left to
+the power straps: while the global router's clock range reached met5, it also gave signal nets guides
+on met5, though their own range ended at met4 (492 nets in the global-route trial after run 010, and
+524 nets with met5 wire in run 010, one of them shorted to a VSS strap).
 
 The clk_core pin is on the south edge in a channel beside macro B2, which covers the die centre. The
 channels on the two sides of B2 lie equally near the centre, 269.7 um west and 270.1 um east of it, and
 the pin takes the east one, between B2 and B3, on the egress side. Its met4 box spans x = 1,705.84 um
 to 1,706.44 um and y = 0 to 2.00 um, so the pin is centred at x = 1,706.14 um, 270.0 um east of the
 die centre at x = 1,436.12 um. The pclk pin has the same x on the north edge. The trunk rises on met4 in
-that channel to the central band, runs west and east on met5 along the middle of the band, and
-branches on met4 in the channels into the outer bands. The west end of the core (x = 10.12 um) lies
+that channel to the central band, runs west and east along the middle of the band, and branches in
+the channels into the outer bands, all on met4. The west end of the core (x = 10.12 um) lies
 1,696 um from the pin and the east end (x = 2,862.12 um) 1,156 um, so the junction of the two arms is
 placed west of the pin, midway between the outermost branches. These positions are read from the layout
 of run 008, which run 009 repeated exactly. The pclk tree
@@ -823,7 +826,7 @@ of the registers in the first layouts.
 
 The trunk nets are the nets that drive only clock buffers and inverters. These are the root, arm and
 branch nets, the group nets whose leaves are all clkbuf_8, and the leaf nets that drive only a port
-delay buffer. They carry the trunk rule and are routed on met4 and met5. Every other group and leaf
+delay buffer. They carry the trunk rule and are routed on met4. Every other group and leaf
 net is routed with the signals on met1 to met4. The sign-off limit on register clock pins is 150 ps at
 the typical corner, and the leaf loads of 60 fF or less on a clkbuf_8, or 16 registers on a clone, meet
 it.
@@ -831,6 +834,13 @@ it.
 The port budgets count from the mean arrival at the clk_core registers, and sign-off holds the port
 registers within 0.5 ns of it. Every leaf whose port registers arrive more than 0.2 ns before the mean
 gets a clkbuf_4 or clkbuf_8 between it and those registers.
+
+Each SRAM write clock (clk0) has clkbuf_2 stages ahead of its clkbuf_8, added one at a time until the
+pin arrives no more than 0.05 ns before the mean, at most four. Its clkbuf_8 alone, with one pin as its
+load, clocked the write ports 0.37 ns before the mean and 0.55 ns before the registers that launch
+their data in run 010, where 130 write-port endpoints missed setup at ss by up to 0.871 ns (design
+review finding T4). The read clock (clk1) stays at its clkbuf_8 alone, since the read data leaves the
+macro after the falling edge of clk1 and its register has half a period.
 
 The following table gives the insertion delay at the slow corner on placement parasitics, with the
 constraints' derates (cells 1.155 late, nets 1.05 late). The port-register row gives their spread about
@@ -902,7 +912,10 @@ miss.
 A macro latches its inputs at the rising edge and reads at the falling edge. Read data is valid about
 0.5 ns after the falling edge, or about 7.2 ns after the rising edge with derates. The capture register
 beside the macro then has about 5 ns, and no logic lies between a macro and its capture register. The
-macro has a typical-corner model only, so every macro path figure is an estimate.
+flow moves each capture register next to its dout1 pin after global placement, since the placer put it
+by its loads: in the global-route trial after run 010, the read data of slice 0 crossed the core through
+fourteen buffers to its register on the east side and missed setup by 0.11 ns. The macro has a
+typical-corner model only, so every macro path figure is an estimate.
 
 13.4 Internal paths
 -------------------

@@ -384,6 +384,38 @@ dict for {net_name entries} $port_leaves {
 }
 puts [format "port register leaves: %d, delayed: %d, mean arrival %.3f ns" \
   [dict size $port_leaves] $delayed [expr {1e9 * $mean_arrival}]]
+
+# SRAM write clocks
+# A clkbuf_8 with one macro pin as its load clocked the write ports of run
+# 010 0.37 ns before the mean and 0.55 ns before the registers that launch
+# their data, and 130 write-port endpoints failed setup at ss by up to
+# 0.871 ns (design review T4). Each clk0 leaf gets clkbuf_2 stages ahead of
+# its clkbuf_8 until the pin arrives within 0.05 ns of the mean, at most
+# four, so the pin keeps the clkbuf_8's edge. The read clock clk1 is left
+# early, since it launches the read data.
+set write_delays 0
+foreach iterm $macro_clocks {
+  if {[[$iterm getMTerm] getName] ne "clk0"} continue
+  set pin_name "[string map {\\ {}} [[$iterm getInst] getName]]/clk0"
+  set leaf [[[$iterm getNet] getFirstOutput] getInst]
+  for {set stage 1} {$stage <= 4} {incr stage} {
+    # A path iterator reads the arrivals that the last search left, and an
+    # insertion clears those behind it, so the search runs again first.
+    sta::find_timing_cmd 1
+    set early [expr {$mean_arrival - [late_arrival [sta::find_pin $pin_name]]}]
+    if {$early <= 0.05e-9} break
+    set input_net [[$leaf findITerm A] getNet]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [sta::find_net [$input_net getName]] \
+      -load_pins [list [sta::find_pin "[$leaf getName]/A"]] \
+      -buffer_name [$leaf getName]_delay_$stage -net_name [$leaf getName]_delay_$stage
+    incr write_delays
+    estimate_parasitics -placement
+  }
+  sta::find_timing_cmd 1
+  puts [format "%s: %.3f ns after the mean" $pin_name \
+    [expr {1e9 * ([late_arrival [sta::find_pin $pin_name]] - $mean_arrival)}]]
+}
+puts "SRAM write-clock delay stages: $write_delays"
 detailed_placement
 estimate_parasitics -placement
 

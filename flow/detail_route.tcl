@@ -6,9 +6,9 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 load_stage 5_1_global_route.odb
 
-# The router takes one layer range for every net. Signal nets follow their
-# met1 to met4 guides, and only the clock trunks have guides on met5.
-set_routing_layers -signal met1-met5 -clock met1-met5
+# The router takes one layer range for every net, and every net's guides end
+# at met4 (flow/global_route.tcl), so met5 carries the power straps alone.
+set_routing_layers -signal met1-met4 -clock met1-met4
 
 detailed_route \
   -output_drc $build/reports/5_2_route_drc.rpt \
@@ -17,15 +17,13 @@ detailed_route \
 # Antennas
 # Diodes go in only where the routed wires break the ratio, and each round
 # is followed by a detailed route that mends the nets it touched. The
-# nets that a round routes again globally are held to met1 to met4, since
-# the detailed router's range put 123 of them on met5 in run 008.
+# nets that a round routes again globally stay on met1 to met4 with the
+# rest.
 set diode_master sky130_fd_sc_hd__diode_2
 set round 0
 while {[check_antennas -report_file $build/reports/5_2_antennas_$round.rpt] > 0 && $round < 3} {
   incr round
-  set_routing_layers -signal met1-met4 -clock met1-met5
   repair_antennas $diode_master -iterations 1 -diode_only
-  set_routing_layers -signal met1-met5 -clock met1-met5
   detailed_route \
     -output_drc $build/reports/5_2_route_drc_$round.rpt \
     -verbose 1

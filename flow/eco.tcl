@@ -268,7 +268,7 @@ puts "eco: global route after [elapsed]"
 # ============================================================================
 # Nets that kept their wires are read as routed, and the router's first
 # iterations route only the others.
-set_routing_layers -signal met1-met5 -clock met1-met5
+set_routing_layers -signal met1-met4 -clock met1-met4
 detailed_route \
   -output_drc $build/reports/5_3_eco_drc.rpt \
   -verbose 1

@@ -42,4 +42,32 @@ global_placement \
   -pad_right          1 \
   -routability_driven
 
+# Read-data registers
+# An SRAM gives its read data after the falling edge, so the register that
+# takes it has half a period. The placer put these registers by their
+# loads: in the first trial of the run after 010, the read data of slice 0
+# crossed the core through fourteen buffers to a register on the east
+# side, and missed setup by 0.11 ns on global-route parasitics. Each
+# register whose D is an SRAM output goes 12 um outside the macro edge
+# beside its pin, and the detailed placement of the repair stage
+# legalizes it; its own load has the full period.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    set target_y [expr {$y > $middle ? [$box yMax] + [dbu 12.0] : [$box yMin] - [dbu 12.0]}]
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {[[$load getMTerm] getName] ne "D" || ![regexp {__s?df} [[$register getMaster] getName]]} continue
+      $register setLocation $x $target_y
+      incr moved
+    }
+  }
+}
+puts "read-data registers moved beside their SRAM pins: $moved"
+
 write_db $build/3_2_global_place.odb

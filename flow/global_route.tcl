@@ -30,9 +30,8 @@ set_padding
 # ============================================================================
 # A trunk net drives only clock buffers and inverters. Every such net from
 # the clock pins down to the last buffer level above the leaves takes the
-# double-width, double-spacing rule and is routed on met4 and met5. The
-# leaf nets drive the gate clones, registers and macro clock pins, and stay
-# on met1 to met4 with the signals.
+# double-width, double-spacing rule. The leaf nets drive the gate clones,
+# registers and macro clock pins, and are routed as signals.
 source $::env(RIS_GRADE)/clock_trunk_ndr.tcl
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 
@@ -73,7 +72,15 @@ puts "clock trunk nets: [llength $trunks], leaf nets: [llength $leaves]"
 foreach net $leaves {
   $net setSigType SIGNAL
 }
-set_routing_layers -signal met1-met4 -clock met4-met5
+
+# Every net is routed on met1 to met4, the trunks too. With the clock range
+# up to met5, the global router gave 492 signal nets guides on met5 in the
+# trial after run 010, though their own range ended at met4, and the
+# detailed router followed them (524 nets in run 010, one of them shorted
+# to a VSS strap). With both ranges ending at met4 it gave none. A second,
+# incremental route of the trunks alone with met5 added stops on an
+# assertion, since the routing grid keeps the layers of the first route.
+set_routing_layers -signal met1-met4 -clock met1-met4
 
 # ============================================================================
 # Global route
@@ -98,34 +105,52 @@ global_route -congestion_iterations 30 -allow_congestion \
 # Repair on global-route parasitics
 # ============================================================================
 # Detours around the macros make many nets longer than placement assumed.
+# The repair runs in two rounds on the global route. The first buffers
+# long and overloaded nets, so that the antenna repair sees the nets as
+# they will be routed: in the trial after run 010 it ran first and put 35
+# diodes on one 700 um net, which then read a 1.48 ns slew. The second,
+# after the diodes, sees their load and repairs slew, setup and hold. Each
+# round ends with an incremental route of the nets it changed. The slew
+# margin of 20% covers the diodes that the post-route rounds add.
 set ::clock_tree_built 1
 read_sdc $::env(RIS_SDC)
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__edf*}]
-estimate_parasitics -global_routing
 
 # The address drivers are kept from repair, which then cannot buffer the
 # nets that feed them (RSZ-3006). They are released for the slew repair
 # only, while their pin nets stay kept.
 set address_drivers [get_cells *_addr*_driver*]
-unset_dont_touch $address_drivers
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 800
-set_dont_touch $address_drivers
-repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 0.05
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
+proc repair_round {timing} {
+  global address_drivers
+  estimate_parasitics -global_routing
+  unset_dont_touch $address_drivers
+  repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 800
+  set_dont_touch $address_drivers
+  if {$timing} {
+    repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+    repair_timing -hold -hold_margin 0.05
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+}
 
-check_placement -verbose
+repair_round 0
 
 # ============================================================================
 # Antennas
 # ============================================================================
-# Three diode rounds after the detailed route of run 008 left 23 nets over
-# the ratio. Diodes placed on the global route with a 30% margin leave the
-# later rounds only the nets that the detailed router lengthens.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Diodes placed on the global route with a 30% margin leave the later rounds
+# only the nets that the detailed router lengthens. The repair places
+# diodes only, so that no net changes layer for an antenna (run 010 had
+# 736 jumpers on 648 nets). In run 010 the diodes came after the last
+# repair and took setup on global-route parasitics from -0.18 to -0.42 ns.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
+check_placement -verbose
+
+repair_round 1
+
 check_placement -verbose
 
 foreach net $leaves {

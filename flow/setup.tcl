@@ -17,9 +17,9 @@ proc load_stage {odb {sdc ""}} {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__edf*}]
 
-  # Signals stay on met1 to met4. Met5 carries power straps and clock trunks.
+  # Every net stays on met1 to met4. Met5 carries the power straps.
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
-    set_routing_layers -signal met1-met4 -clock met1-met5
+    set_routing_layers -signal met1-met4 -clock met1-met4
   }
 }
 
