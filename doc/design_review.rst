@@ -204,10 +204,15 @@ gated and ungated registers balanced within 0.06 ns on average.
 |      | them as trunk nets, against the    |          |                                |                          |
 |      | section's list of trunk nets.      |          |                                |                          |
 +------+------------------------------------+----------+--------------------------------+--------------------------+
-| T4   | The SRAM clock pins arrive 0.2 to  | medium   | Not fixed. The port budgets do | run 010 sign-off (slack) |
-|      | 0.45 ns before the registers'      |          | not count from the macros, and |                          |
-|      | mean, because each SRAM buffer     |          | setup and hold repair covers   |                          |
-|      | drives one pin.                    |          | their paths.                   |                          |
+| T4   | The SRAM clock pins arrive 0.2 to  | medium   | Not fixed for run 010, which   | run 010 sign-off (slack) |
+|      | 0.45 ns before the registers'      |          | missed setup by 0.871 ns into  | and run 011 sign-off     |
+|      | mean, because each SRAM buffer     |          | the write ports. Fixed after   | (slack)                  |
+|      | drives one pin.                    |          | it: clkbuf_2 stages ahead of   |                          |
+|      |                                    |          | each clk0 buffer bring the     |                          |
+|      |                                    |          | write clocks within 0.05 ns of |                          |
+|      |                                    |          | the mean; clk1 stays early,    |                          |
+|      |                                    |          | since the read data has half a |                          |
+|      |                                    |          | period.                        |                          |
 +------+------------------------------------+----------+--------------------------------+--------------------------+
 | T5   | The split ran before legalization  | low      | The limits are a tenth below   | tree trial on run 008's  |
 |      | with no margin, and three branch   |          | the targets (160 fF and 270    | placement                |

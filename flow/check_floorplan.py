@@ -61,7 +61,9 @@ SETTINGS = [
     ("flow/macros.tcl",    r"-orientation R0 -exact"),
     ("flow/macros.tcl",    r"-orientation MX -exact"),
     ("flow/tapcell.tcl",   r"^set halo\s+10\.0$"),
-    ("flow/setup.tcl",     r"^set_routing_layers -signal met1-met4 -clock met1-met5$"),
+    ("flow/setup.tcl",        r"^set_routing_layers -signal met1-met4 -clock met1-met4$"),
+    ("flow/global_route.tcl", r"^set_routing_layers -signal met1-met4 -clock met1-met4$"),
+    ("flow/detail_route.tcl", r"^set_routing_layers -signal met1-met4 -clock met1-met4$"),
     ("flow/pdn.tcl",       r"-layer met4 "),
     ("flow/pdn.tcl",       r"-layer met5 "),
 ]
