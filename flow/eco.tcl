@@ -161,14 +161,7 @@ unset_dont_touch $address_drivers
 repair_design -slew_margin 10 -cap_margin 10
 set_dont_touch $address_drivers
 
-# The recovery path from the rank register to the timer counter is closed
-# in the RTL, where sizing alone would only stack upsized cells on it, so
-# the setup repair leaves it out.
-set rank_registers  [get_cells {recovery.seq_rank*}]
-set timer_registers [get_cells {recovery.timer*}]
-set_false_path -setup -from $rank_registers -to $timer_registers
 repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap,buffer"
-unset_path_exceptions -setup -from $rank_registers -to $timer_registers
 
 repair_timing -hold -hold_margin 0.02
 puts "eco: repaired after [elapsed]"
