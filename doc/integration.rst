@@ -37,18 +37,16 @@ slices 4 to 8 at the south end). The north span is set by the scan pins, which a
 edge beside their chains. The APB pins lie between x = 1,614.8 um and 1,791.5 um.
 
 The abstract obstructs every layer from li1 to met5 over the whole outline: the top routes nothing
-over the block and must route around it. The block routes signals on met1 to met4 and carries its
-power straps and clock trunks on met5, so no layer has free tracks that the top could use without
-coupling to the block's nets. The routed layout also has some signal wire on met5, which the
-specification keeps to the grid and trunks (an open item of signoff/pending, layers_report); the
-obstruction covers it as well.
+over the block and must route around it. The block routes every net, clock trunks included, on met1
+to met4 and carries its power straps on met5, so no layer has free tracks that the top could use
+without coupling to the block's nets. Run 011 has no signal wire on met5 (make layers-report).
 
 3 Clocks
 ========
 
 The Damavand-RIS Specification holds the clk_core insertion delay to every flip-flop and macro clock
-pin within 4.0 ns at ss_100C_1v60 with derates, and the routed layout of run 010 meets it (2.197 ns to
-2.910 ns, make insertion-report). The clock arrival at the block's registers on that layout is given
+pin within 4.0 ns at ss_100C_1v60 with derates, and the routed layout of run 011 meets it (2.413 ns to
+3.326 ns, make insertion-report). The clock arrival at the block's registers on that layout is given
 below, from the sign-off timing of that run with the inputs driven by sky130_fd_sc_hd__buf_2. Each figure is midway
 between the early and late arrival of a register, and the mean is taken over every register of the
 clock.
@@ -58,12 +56,12 @@ clock.
 =============  ========  ==================  =========  ================
 Corner         Clock     Range (ns)          Mean (ns)  Port registers
 =============  ========  ==================  =========  ================
-ss_100C_1v60   clk_core  2.152 to 2.858          2.567  2.255 to 2.746
-ss_100C_1v60   pclk      0.868 to 0.888          0.880  0.868 to 0.888
-tt_025C_1v80   clk_core  1.205 to 1.578          1.417  1.275 to 1.539
-tt_025C_1v80   pclk      0.486 to 0.498          0.493  0.486 to 0.498
-ff_n40C_1v95   clk_core  0.819 to 1.053          0.953  0.867 to 1.031
-ff_n40C_1v95   pclk      0.333 to 0.341          0.337  0.333 to 0.341
+ss_100C_1v60   clk_core  2.476 to 3.450          2.990  2.584 to 3.252
+ss_100C_1v60   pclk      0.848 to 0.872          0.862  0.848 to 0.872
+tt_025C_1v80   clk_core  1.435 to 1.964          1.711  1.495 to 1.870
+tt_025C_1v80   pclk      0.473 to 0.489          0.482  0.473 to 0.489
+ff_n40C_1v95   clk_core  0.975 to 1.298          1.149  1.015 to 1.251
+ff_n40C_1v95   pclk      0.324 to 0.336          0.331  0.324 to 0.336
 =============  ========  ==================  =========  ================
 
 .. end clocks
@@ -88,16 +86,16 @@ top, from the pin to the capture register with its setup time, may take up to th
 minimum of 0.0 ns leaves the capture register's hold time to the top. Sign-off counts these delays from one register of
 each clock that lies nearest the mean, at its late arrival for setup and its early arrival for hold.
 The SDC views carry them as plain numbers, with that arrival added to each input delay and taken from
-each output delay. The arrivals of run 010, as the func SDC views write them, are given below.
+each output delay. The arrivals of run 011, as the func SDC views write them, are given below.
 
 .. table arrivals
 
 =============  =====================  =====================
 Corner         clk_core late, early   pclk late, early
 =============  =====================  =====================
-ss_100C_1v60   2.745, 2.388 ns        0.942, 0.818 ns
-tt_025C_1v80   1.488, 1.346 ns        0.517, 0.468 ns
-ff_n40C_1v95   1.001, 0.905 ns        0.354, 0.321 ns
+ss_100C_1v60   3.191, 2.789 ns        0.924, 0.801 ns
+tt_025C_1v80   1.797, 1.625 ns        0.506, 0.458 ns
+ff_n40C_1v95   1.206, 1.091 ns        0.348, 0.315 ns
 =============  =====================  =====================
 
 .. end arrivals
@@ -120,7 +118,7 @@ The block takes 1.5% per rail (27 mV at 1.80 V) from the feed points to its cell
 controller top must hold its own drop, from its supply to the feed points at both ends of every met5
 strap, within the other 1.5%. The block's analysis assumes 5 mW per SRAM macro, 50 mW for the ten,
 and the logic power from the switching activity of the sustained workload run. On the routed layout of
-run 010 the block's drop is 7.42 mV (0.41%) on VDD and 7.15 mV (0.40%) on VSS at the typical corner,
+run 011 the block's drop is 7.48 mV (0.42%) on VDD and 7.21 mV (0.40%) on VSS at the typical corner,
 which rests on the assumed macro power and is an estimate.
 
 6 Resets
@@ -158,7 +156,8 @@ Chain  Clock     Flip-flops  Pins (north edge, x)
 7      pclk      139         beside the APB pins
 =====  ========  ==========  ====================================
 
-The counts are those that make scan-sim traced and shifted on run 010 (8,630 flip-flops). In shift mode the tester holds test_mode and
+The counts are those that make scan-sim traced and shifted on run 010 (8,630 flip-flops); on run 011 it
+shifted the same 8,630 flip-flops in 8 chains, and the counts per chain were not read again. In shift mode the tester holds test_mode and
 scan_en at 1 and clocks both clk_core and pclk at 20 MHz, with a budget of 20.0 ns on scan_in and
 scan_out counted from the chain's own clock. test_mode makes each reset synchronizer pass its raw
 reset port, so the tester controls every reset directly, and scan_en holds both chip selects of every
@@ -363,8 +362,8 @@ integration_tables.rst              the tables of sections 3, 4, 13.1 and 13.2 (
 ==================================  ======================================================================
 
 The GDS read-back fails unless the top cell is damavand_ris alone, every master placed in the DEF is a
-cell of the GDS with shapes, and each is placed as often as in the DEF. For run 010 it found 164
-masters and 432,705 instances, among them the ten SRAM macros with 4,083,009 shapes each.
+cell of the GDS with shapes, and each is placed as often as in the DEF. For run 011 it found 166
+masters and 428,909 instances, among them the ten SRAM macros with 4,083,009 shapes each.
 
 The SPEF of each corner is extracted with the kit's OpenRCX rules for that corner: maximum at
 ss_100C_1v60, nominal at tt_025C_1v80 and minimum at ff_n40C_1v95, the same rules that sign-off uses.
@@ -382,30 +381,30 @@ the table below sets the setup and hold slacks through four ports beside the sig
 =============  ==============  =====  ========  ========  ==========
 Corner         Port            Check  View      Sign-off  Difference
 =============  ==============  =====  ========  ========  ==========
-ss_100C_1v60   fe_wdata[122]   setup    4.3236    4.3236     +0.0000
-ss_100C_1v60   fe_wdata[122]   hold     1.3830    1.3828     +0.0002
-ss_100C_1v60   sch_cmd[21]     setup    6.2836    6.2836     +0.0000
-ss_100C_1v60   sch_cmd[21]     hold     0.9372    0.9375     -0.0003
-ss_100C_1v60   apb_paddr[10]   setup   20.6464   20.6464     +0.0000
-ss_100C_1v60   apb_paddr[10]   hold     1.2423    1.2423     +0.0000
-ss_100C_1v60   apb_prdata[27]  setup   21.5333   21.5334     -0.0001
-ss_100C_1v60   apb_prdata[27]  hold     0.9933    0.9933     +0.0000
-tt_025C_1v80   fe_wdata[122]   setup    5.5941    5.5938     +0.0003
-tt_025C_1v80   fe_wdata[122]   hold     0.8153    0.8157     -0.0004
-tt_025C_1v80   sch_cmd[21]     setup    6.9670    6.9673     -0.0003
-tt_025C_1v80   sch_cmd[21]     hold     0.4758    0.4755     +0.0003
-tt_025C_1v80   apb_paddr[10]   setup   21.8047   21.8047     +0.0000
-tt_025C_1v80   apb_paddr[10]   hold     0.6161    0.6161     +0.0000
-tt_025C_1v80   apb_prdata[27]  setup   22.2004   22.2004     +0.0000
-tt_025C_1v80   apb_prdata[27]  hold     0.4771    0.4771     +0.0000
-ff_n40C_1v95   fe_wdata[122]   setup    6.0778    6.0778     +0.0000
-ff_n40C_1v95   fe_wdata[122]   hold     0.5142    0.5142     +0.0000
-ff_n40C_1v95   sch_cmd[21]     setup    7.2158    7.2158     +0.0000
-ff_n40C_1v95   sch_cmd[21]     hold     0.2925    0.2924     +0.0001
-ff_n40C_1v95   apb_paddr[10]   setup   22.1565   22.1565     +0.0000
-ff_n40C_1v95   apb_paddr[10]   hold     0.3969    0.3969     +0.0000
-ff_n40C_1v95   apb_prdata[27]  setup   22.4184   22.4184     +0.0000
-ff_n40C_1v95   apb_prdata[27]  hold     0.2842    0.2842     +0.0000
+ss_100C_1v60   fe_wdata[122]   setup    4.1958    4.1960     -0.0002
+ss_100C_1v60   fe_wdata[122]   hold     1.4194    1.4195     -0.0001
+ss_100C_1v60   sch_cmd[21]     setup    6.0414    6.0412     +0.0002
+ss_100C_1v60   sch_cmd[21]     hold     1.0502    1.0501     +0.0001
+ss_100C_1v60   apb_paddr[10]   setup   20.5766   20.5766     +0.0000
+ss_100C_1v60   apb_paddr[10]   hold     1.3279    1.3279     +0.0000
+ss_100C_1v60   apb_prdata[27]  setup   21.4683   21.4683     +0.0000
+ss_100C_1v60   apb_prdata[27]  hold     1.0594    1.0594     +0.0000
+tt_025C_1v80   fe_wdata[122]   setup    5.5197    5.5197     +0.0000
+tt_025C_1v80   fe_wdata[122]   hold     0.8409    0.8410     -0.0001
+tt_025C_1v80   sch_cmd[21]     setup    6.8605    6.8606     -0.0001
+tt_025C_1v80   sch_cmd[21]     hold     0.5303    0.5303     +0.0000
+tt_025C_1v80   apb_paddr[10]   setup   21.7709   21.7709     +0.0000
+tt_025C_1v80   apb_paddr[10]   hold     0.6606    0.6606     +0.0000
+tt_025C_1v80   apb_prdata[27]  setup   22.1672   22.1671     +0.0001
+tt_025C_1v80   apb_prdata[27]  hold     0.5125    0.5126     -0.0001
+ff_n40C_1v95   fe_wdata[122]   setup    6.0087    6.0088     -0.0001
+ff_n40C_1v95   fe_wdata[122]   hold     0.4991    0.4990     +0.0001
+ff_n40C_1v95   sch_cmd[21]     setup    7.1581    7.1580     +0.0001
+ff_n40C_1v95   sch_cmd[21]     hold     0.3227    0.3227     +0.0000
+ff_n40C_1v95   apb_paddr[10]   setup   22.1362   22.1363     -0.0001
+ff_n40C_1v95   apb_paddr[10]   hold     0.4222    0.4223     -0.0001
+ff_n40C_1v95   apb_prdata[27]  setup   22.3976   22.3975     +0.0001
+ff_n40C_1v95   apb_prdata[27]  hold     0.3054    0.3054     +0.0000
 =============  ==============  =====  ========  ========  ==========
 
 .. end sdc
@@ -430,7 +429,7 @@ must not derate the block's instance again.
 
 The tables below set the main arcs of each model beside the same paths in the sign-off timing of the
 same database, as flow/integration_tables.py writes them (make integration-tables). The tables of
-sections 3, 4, 13.1 and 13.2 are written by that script, here from run 010's database and sign-off
+sections 3, 4, 13.1 and 13.2 are written by that script, here from run 011's database and sign-off
 run. A sign-off setup
 figure is the arc that its slack implies, which is the period less the setup uncertainty, the external
 delay, the late reference arrival of section 4 and the slack. A clock-to-output figure is the period
@@ -445,12 +444,12 @@ The figures at ss_100C_1v60 are given below (ns).
 =======================================  ======  ========  ==========
 Path                                     Model   Sign-off  Difference
 =======================================  ======  ========  ==========
-front-end input setup (fe_wdata[122])     0.115    -0.136      +0.250
-scheduler clock-to-output (sch_cmd[21])   3.710     4.094      -0.385
-APB input setup (apb_paddr[10])           1.265     1.212      +0.054
-APB clock-to-output (apb_prdata[27])      2.104     2.209      -0.105
-clk_core to port registers, earliest      1.631     2.255      -0.624
-clk_core to port registers, latest        2.639     2.746      -0.107
+front-end input setup (fe_wdata[122])    -0.193    -0.454      +0.261
+scheduler clock-to-output (sch_cmd[21])   4.415     4.783      -0.368
+APB input setup (apb_paddr[10])           1.318     1.299      +0.019
+APB clock-to-output (apb_prdata[27])      2.146     2.256      -0.110
+clk_core to port registers, earliest      1.956     2.584      -0.628
+clk_core to port registers, latest        3.279     3.252      +0.027
 =======================================  ======  ========  ==========
 
 The figures at tt_025C_1v80 are given below (ns).
@@ -458,12 +457,12 @@ The figures at tt_025C_1v80 are given below (ns).
 =======================================  ======  ========  ==========
 Path                                     Model   Sign-off  Difference
 =======================================  ======  ========  ==========
-front-end input setup (fe_wdata[122])    -0.003    -0.149      +0.146
-scheduler clock-to-output (sch_cmd[21])   1.940     2.154      -0.214
-APB input setup (apb_paddr[10])           0.510     0.478      +0.031
-APB clock-to-output (apb_prdata[27])      1.062     1.117      -0.055
-clk_core to port registers, earliest      0.932     1.275      -0.343
-clk_core to port registers, latest        1.423     1.539      -0.116
+front-end input setup (fe_wdata[122])    -0.238    -0.384      +0.146
+scheduler clock-to-output (sch_cmd[21])   2.373     2.569      -0.197
+APB input setup (apb_paddr[10])           0.537     0.523      +0.013
+APB clock-to-output (apb_prdata[27])      1.082     1.139      -0.057
+clk_core to port registers, earliest      1.168     1.495      -0.328
+clk_core to port registers, latest        1.846     1.870      -0.024
 =======================================  ======  ========  ==========
 
 The figures at ff_n40C_1v95 are given below (ns).
@@ -471,12 +470,12 @@ The figures at ff_n40C_1v95 are given below (ns).
 =======================================  ======  ========  ==========
 Path                                     Model   Sign-off  Difference
 =======================================  ======  ========  ==========
-front-end input setup (fe_wdata[122])    -0.032    -0.146      +0.113
-scheduler clock-to-output (sch_cmd[21])   1.271     1.418      -0.148
-APB input setup (apb_paddr[10])           0.310     0.289      +0.021
-APB clock-to-output (apb_prdata[27])      0.701     0.736      -0.035
-clk_core to port registers, earliest      0.631     0.867      -0.236
-clk_core to port registers, latest        0.943     1.031      -0.089
+front-end input setup (fe_wdata[122])    -0.186    -0.282      +0.096
+scheduler clock-to-output (sch_cmd[21])   1.553     1.681      -0.128
+APB input setup (apb_paddr[10])           0.327     0.316      +0.011
+APB clock-to-output (apb_prdata[27])      0.713     0.750      -0.037
+clk_core to port registers, earliest      0.796     1.015      -0.219
+clk_core to port registers, latest        1.219     1.251      -0.032
 =======================================  ======  ========  ==========
 
 .. end models
@@ -502,5 +501,5 @@ The following figures in these notes and in the views rest on assumptions and ar
   Sign-off and the timing models take it at its typical delays with the derates of the constraints
   (1.15 late and 0.90 early at ss_100C_1v60).
 * The IR drop of section 5, which assumes 5 mW for each SRAM macro.
-* The clock arrivals and arcs of sections 3, 4 and 13, which are those of run 010's database, the
+* The clock arrivals and arcs of sections 3, 4 and 13, which are those of run 011's database, the
   released one.

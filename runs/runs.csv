@@ -9,3 +9,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 008-closure-pass,2026-12-23,GDS and whole sign-off,-0.593,-14.250,-0.001,4316 allowed,0 router markers; 0 DRC; 0 LVS,644530,density 0.40 and padding; post-route antennas (4803 diodes); SIGNOFF FAIL only on stale rows for routing/drc/lvs
 009-release,2026-12-23,GDS and whole sign-off,-0.593,-14.250,-0.001,4316 allowed,0 router markers; 0 DRC; 0 LVS,644528,release run from a clean checkout of d70d0d0; repeats run 008; SIGNOFF OPEN (antenna, slack, clocks, electrical)
 010-designed-tree,2026-12-23,GDS and whole sign-off,-0.871,-16.131,0.090,0,"1 router marker (met5 short); 0 DRC; LVS fails on the short",664475,release run of 1.1 from a clean checkout of 5b2d21b; designed clock tree; flow final timing equals sign-off at ss and ff; SIGNOFF FAIL
+011-third-pass,2026-12-24,GDS and whole sign-off,-0.718,-14.210,0.079,0,"0 router markers; 0 DRC; LVS clean",658947,"release run of 1.2 from a clean checkout of d91360b; SRAM write clocks delayed, read-data registers beside macros, all routing on met1-met4, diodes only between two repair rounds; flow final timing equals sign-off at ss and within 5 ps at ff; SIGNOFF FAIL (slack, electrical open)"
