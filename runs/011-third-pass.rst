@@ -51,9 +51,13 @@ after a first route on met1-met4, stopped on an assertion in the router, so the 
 
 The trials' stages before the global route ran with the previous clock range in flow/setup.tcl, and
 run 011's own global route read -0.42 ns (two endpoints) where the last trial read -0.03 ns, on the
-copy-back write address into slice 0. The range is not used by any stage before the global route, but
-the databases differ from the tree stage on (the tree stage's repair ended at +0.10 ns in the trial
-and +0.15 ns in run 011, on placement parasitics), so a trial's figures are not a prediction of a clean run's.
+copy-back write address into slice 0. flow/setup.tcl sets the range in every stage that loads a
+database, and the databases differ from the tree stage on (the tree stage's repair ended at +0.10 ns
+in the trial and +0.15 ns in run 011, on placement parasitics). A later clean build that changed only
+the global route's setup margin repeated run 011's figures up to the shift-hold stage exactly (tree
+counts, delay stages, and the worst slacks of the tree and shift-hold stages), so the flow repeats
+itself from the same files, and the range is the one input that differed from the trials. A trial's
+figures are therefore no prediction of a clean run's unless it starts from the same files.
 
 Stage times
 -----------
@@ -140,6 +144,19 @@ The trunk report fails by more than in run 010 because the trunks, now held to m
 macros on the lower layers; clk_core insertion rose from 2.910 to 3.326 ns at most, still under the
 3.8 ns aim.
 
+Record and release check
+------------------------
+
+With the rows of routing and LVS removed, ``signoff run signoff/ris.toml --record -j 8`` on run 011's
+build, in a separate checkout of commit 3441c05, wrote runs/signoff.csv (20 figures) and printed::
+
+    SIGNOFF OPEN ris (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``signoff run signoff/ris.toml --release -j 6`` on the same build, with the release checkout at commit
+3a85dc3 (which holds that record), printed::
+
+    SIGNOFF FAIL ris (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
 ECO trial
 ---------
 
@@ -150,6 +167,16 @@ markers and no antenna violation, and finished in 5.6 minutes. The fill stage on
 wrote a slow-corner SPEF whose clk_core net has an empty connection section, which OpenSTA refused
 (STA-1670 at that line); a single extraction in a fresh session gives the same. The trial gives no
 sign-off figure, and the ECO stage stays out of the chain.
+
+Setup margin trial
+------------------
+
+A clean build of commit 3441c05 with one change, the setup margin of the second repair round on the
+global route raised from 0.05 to 0.3 ns (about the step from global-route to extracted setup seen in
+runs 010 and 011), repeated run 011 up to the shift-hold stage. Its repair then saw 477 endpoints
+under the margin, upsized 192 cells and inserted 47 buffers, and the global route ended at -1.10 ns
+worst and -7.34 ns in all, against run 011's -0.42 ns and -0.45 ns. The build was stopped during the
+detailed route. The larger margin is not taken.
 
 What went unchecked
 -------------------

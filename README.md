@@ -115,7 +115,15 @@ left under them: the router's check, DRC and LVS are clean. record failed on one
 excepted endpoints against 6,574). The rows were then removed and the record written again from run
 011's build by `signoff run --record`.
 
-RELEASE_CHECK_PARAGRAPH
+`make views`, `make integration-tables` and `make picture` then ran on the same build (views in
+build/views, GDS read-back PASS with 166 masters and 428,909 instances), and, with the checkout at
+commit 3a85dc3 (the new record and rows, no stage changed), `signoff run signoff/ris.toml --release -j 6
+--out build/signoff/release` on it printed:
+
+    SIGNOFF FAIL ris (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release bars let nothing stay open, so the two open checks fail there. 1.2 is handed off with
+listed misses.
 
 What is closed since 1.1: routing and LVS (0 router markers, DRC and LVS pass), signal wire on met5 (0
 nets), SRAM dout1 capacitance (0 misses), and the SRAM write clocks (no longer early). What is open,
