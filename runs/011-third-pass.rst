@@ -165,8 +165,15 @@ SPEF files. It repaired on the extracted parasitics to an estimated -0.532 ns at
 51 slew misses left; 3 cells added and 78 resized), routed the 294 changed nets in 4 minutes with 0
 markers and no antenna violation, and finished in 5.6 minutes. The fill stage on its database then
 wrote a slow-corner SPEF whose clk_core net has an empty connection section, which OpenSTA refused
-(STA-1670 at that line); a single extraction in a fresh session gives the same. The trial gives no
-sign-off figure, and the ECO stage stays out of the chain.
+(STA-1670 at that line); a single extraction in a fresh session gives the same. The clk_core wire
+had lost the met4 segment from its pin (y = 1.7 um) to the via stack at y = 7.14 um, so the pin was
+open. Step by step on a copy of the routed database: reading it, reading the SPEF, removing fillers,
+the incremental global route and the detailed placement keep the wire (10 points); a plain
+detailed_route of the unchanged database leaves 9 and the same open. Keeping the trunk rules on the
+nets during the incremental route (no GRT-0183 followed), marking the two clock port nets FIXED
+during the detailed route, and copying their wires aside and back around it each left the same open.
+The trial gives no sign-off figure, and the ECO stage stays out of the chain until the clock port
+nets survive its detailed route.
 
 Setup margin trial
 ------------------

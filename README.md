@@ -87,7 +87,7 @@ flow/shrink_picture.py).
 
 ## Release 1.2
 
-Release 1.2 is named in the README by its commit, in the commit after the release commit. Its RTL,
+Release 1.2 is commit c0987f2. Its RTL,
 constraints and stage scripts are those of commit d91360b, from which run 011 rebuilt everything in a
 clean checkout with build/ empty; the commits after it change only the floorplan check, the ECO stage
 (outside the chain), signoff/pending, the records and the documents, so no stage of the layout ran
