@@ -2,9 +2,17 @@
 # eco.tcl  Repair of the routed design on sign-off parasitics
 # ----------------------------------------------------------------------------
 
+# Two rounds run, each on the extraction of the database before it:
+# round 1 repairs 5_2_route.odb into 5_3_eco.odb, and round 2 repairs that
+# into 5_4_eco.odb, on the nets that round 1 made and could only estimate.
+# The round comes from RIS_ECO_ROUND (flow/flow.mk).
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_stage 5_2_route.odb
+set eco_round $::env(RIS_ECO_ROUND)
+set eco_in    [dict get {1 5_2_route   2 5_3_eco}     $eco_round]
+set eco_spef  [dict get {1 5_2_extract 2 5_3_extract} $eco_round]
+set eco_out   [dict get {1 5_3_eco     2 5_4_eco}     $eco_round]
+load_stage $eco_in.odb
 
 set block [ord::get_db_block]
 set started [clock seconds]
@@ -16,15 +24,14 @@ proc elapsed {} {
 # ============================================================================
 # Parasitics
 # ============================================================================
-# The fill stage's extraction of this layout, with the kit's max-RC rules at
-# the slow corner and min-RC rules at the fast one, as sign-off extracts it.
-# Fill adds only filler cells and supply connections, so it covers every
-# signal net here. Nothing is extracted in this session: extract_parasitics
-# rewrites every wire of the database in its own order, and the detailed
-# router then reads shorts and unconnected pins on nets that were never
-# touched.
-read_spef -corner slow $build/final_slow.spef
-read_spef -corner fast $build/final_fast.spef
+# The extraction stage's parasitics of this layout (flow/extract.tcl), with
+# the kit's max-RC rules at the slow corner and min-RC rules at the fast one,
+# as sign-off extracts it. Nothing is extracted in this session:
+# extract_parasitics rewrites every wire of the database in its own order,
+# and the detailed router then reads shorts and unconnected pins on nets
+# that were never touched.
+read_spef -corner slow $build/${eco_spef}_slow.spef
+read_spef -corner fast $build/${eco_spef}_fast.spef
 puts "eco: parasitics read after [elapsed]"
 
 # SRAM inputs
@@ -54,7 +61,7 @@ proc sram_slew_misses {} {
 proc report_figures {stage} {
   foreach scene {slow fast} {
     set corner [sta::find_scene $scene]
-    set report $::build/reports/5_3_eco_${stage}_$scene.rpt
+    set report $::build/reports/${::eco_out}_${stage}_$scene.rpt
     report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -violators > $report
     set channel [open $report]
     set violations [regexp -all {VIOLATED} [read $channel]]
@@ -153,15 +160,154 @@ foreach miss [sram_slew_misses] {
 }
 puts "eco: [llength $sram_nets] SRAM input nets routed again"
 
-# The address drivers are released for the slew repair only, as in the
-# global route stage, since repair cannot buffer the nets that feed them
-# while they are kept (RSZ-3006).
-set address_drivers [get_cells *_addr*_driver*]
-unset_dont_touch $address_drivers
-repair_design -slew_margin 10 -cap_margin 10
-set_dont_touch $address_drivers
+# Port clock nets
+# A detailed route of a routed database that was read back drops the met4
+# segment between the clk_core pin and its via stack, and extraction then
+# finds the net's wire cut off from the pin. The nets of both clock ports
+# are routed again from a fresh guide.
+foreach port {clk_core pclk} {
+  set net [[$block findBTerm $port] getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $net setDoNotTouch $kept
+  lappend sram_nets [$net getName]
+}
 
-repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap,buffer"
+# ============================================================================
+# Slew and capacitance
+# ============================================================================
+# repair_design is not used here. On these parasitics it has no estimate for
+# the nets that it makes (EST-0027), so it sized its buffers by wire-load
+# models: on run 011's database it put a clkbuf_1 on a 430 um net (3.6 ns
+# of slew) and a buf_16 beside a driver whose long net it was meant to split.
+# Each net over the slew limit at either corner gets instead one buffer on
+# its way: beside a driver that is a logic gate, half way to the loads'
+# centre from a buffer or inverter. The antenna diodes on the net go, since
+# they were placed for the old route; the antenna rounds below place what
+# the new route needs.
+proc slew_violator_nets {scene} {
+  set report $::build/reports/${::eco_out}_slew_$scene.rpt
+  report_check_types -scenes $scene -max_slew -violators > $report
+  set channel [open $report]
+  set nets {}
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    dict set nets [get_full_name $net] 1
+  }
+  close $channel
+  return [dict keys $nets]
+}
+set diode_master_name sky130_fd_sc_hd__diode_2
+set split_nets 0
+set removed_diodes 0
+# Nets within 10% of the limit are split too, since their new neighbours
+# and vias move them by that much.
+set_max_transition 0.9 [current_design]
+set slew_nets [lsort -unique [concat [slew_violator_nets slow] [slew_violator_nets fast]]]
+set_max_transition 1.0 [current_design]
+foreach net_name $slew_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_master [[$driver getInst] getMaster]
+  if {[$driver_master isBlock]} continue
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $diode_master_name} {
+      odb::dbInst_destroy [$iterm getInst]
+      incr removed_diodes
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} continue
+  lassign [$driver getAvgXY] found dx dy
+  set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set fraction [expr {[regexp {__(buf|clkbuf|inv|clkinv)_} [$driver_master getName]] ? 0.5 : 0.1}]
+  set x [expr {round($dx + $fraction * ($cx - $dx))}]
+  set y [expr {round($dy + $fraction * ($cy - $dy))}]
+  set load [[get_nets $net_name] capacitance slow max]
+  set cell [expr {$load > 0.3e-12 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+  insert_buffer -net [get_nets $net_name] -buffer_cell $cell -location [list [um $x] [um $y]] \
+    -buffer_name eco${eco_round}_slew_$split_nets -net_name eco${eco_round}_slew_net_$split_nets
+  incr split_nets
+}
+puts "eco: $split_nets nets split for slew, $removed_diodes diodes removed from them"
+
+# Setup
+# Sizing and pin swaps keep each net's pins and wire, so the extracted
+# parasitics stay valid for them. Buffering is left out: without an estimate
+# for the new nets it fails on most drivers (RSZ-0075) and sizes the rest by
+# wire-load models.
+repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap"
+
+# SRAM write clocks
+# The clock tree stage brings every SRAM write clock (clk0) to within
+# 0.05 ns of the mean register arrival (flow/cts.tcl). Where a macro's
+# write port still misses setup here, on the copy-back address and data
+# that cross the core, its clk0 leaf gets clkbuf_2 stages ahead of it,
+# as in the tree stage, one at a time while the port's worst setup slack is
+# under 0.02 ns and its worst hold slack, over both corners, is at least
+# 0.05 ns; at most four. The hold repair below then mends the hold misses
+# that the last stage makes. Pin slacks read in ns.
+# The macro's read clock clk1 is left as it is, and the read data that
+# clk0 launches from port 0 is not used.
+proc write_port_pins {sram} {
+  set name [string map {\\ {}} [$sram getName]]
+  set pins {}
+  foreach iterm [$sram getITerms] {
+    set terminal [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || ![regexp {^(addr0|din0|wmask0)\[|^(csb0|web0)$} $terminal]} continue
+    lappend pins [get_pins $name/$terminal]
+  }
+  return $pins
+}
+proc worst_pin_slack {pins property} {
+  set worst 1.0
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set skew_stages 0
+foreach sram $srams {
+  set clock_iterm [$sram findITerm clk0]
+  set leaf [[[$clock_iterm getNet] getFirstOutput] getInst]
+  set pins [write_port_pins $sram]
+  for {set stage 1} {$stage <= 4} {incr stage} {
+    set setup [worst_pin_slack $pins slack_max]
+    set hold  [worst_pin_slack $pins slack_min]
+    if {$setup >= 0.02 || $hold < 0.05} break
+    set input_net [[$leaf findITerm A] getNet]
+    lassign [[$leaf findITerm A] getAvgXY] found x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [sta::find_net [$input_net getName]] \
+      -load_pins [list [sta::find_pin "[$leaf getName]/A"]] -location [list [um $x] [um $y]] \
+      -buffer_name [$leaf getName]_eco${eco_round}_delay_$stage -net_name [$leaf getName]_eco${eco_round}_delay_$stage
+    incr skew_stages
+  }
+  puts [format "eco: %s write port setup %.4f ns, hold %.4f ns after %d stages" \
+    [$sram getName] [worst_pin_slack $pins slack_max] [worst_pin_slack $pins slack_min] \
+    [expr {$stage - 1}]]
+}
+puts "eco: $skew_stages SRAM write-clock delay stages"
 
 repair_timing -hold -hold_margin 0.02
 puts "eco: repaired after [elapsed]"
@@ -200,6 +346,7 @@ check_placement -verbose
 
 # Supply pins of new cells
 # global_connect passes over kept cells, as in the fill stage.
+set address_drivers [get_cells *_addr*_driver*]
 unset_dont_touch $address_drivers
 global_connect
 set_dont_touch $address_drivers
@@ -245,7 +392,7 @@ foreach net [$block getNets] {
   lappend rerouted $name
 }
 puts "eco: [llength $rerouted] nets to route again"
-set channel [open $build/reports/5_3_eco_nets.txt w]
+set channel [open $build/reports/${eco_out}_nets.txt w]
 puts $channel [join $rerouted \n]
 close $channel
 
@@ -263,23 +410,23 @@ puts "eco: global route after [elapsed]"
 # iterations route only the others.
 set_routing_layers -signal met1-met4 -clock met1-met4
 detailed_route \
-  -output_drc $build/reports/5_3_eco_drc.rpt \
+  -output_drc $build/reports/${eco_out}_drc.rpt \
   -verbose 1
 puts "eco: detailed route after [elapsed]"
 
 # Antennas
 set diode_master sky130_fd_sc_hd__diode_2
 set round 0
-while {[check_antennas -report_file $build/reports/5_3_eco_antennas_$round.rpt] > 0 && $round < 2} {
+while {[check_antennas -report_file $build/reports/${eco_out}_antennas_$round.rpt] > 0 && $round < 2} {
   incr round
   repair_antennas $diode_master -iterations 1 -diode_only
   detailed_route \
-    -output_drc $build/reports/5_3_eco_drc_$round.rpt \
+    -output_drc $build/reports/${eco_out}_drc_$round.rpt \
     -verbose 1
   puts "eco: antenna round $round after [elapsed]"
 }
-set antennas [check_antennas -report_file $build/reports/5_3_eco_antennas.rpt]
+set antennas [check_antennas -report_file $build/reports/${eco_out}_antennas.rpt]
 puts "eco: $antennas antenna violations after $round repair rounds"
 
 puts "eco: done after [elapsed]"
-write_db $build/5_3_eco.odb
+write_db $build/$eco_out.odb

@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_stage 5_2_route.odb
+load_stage 5_4_eco.odb
 
 # Filler only, no decap: decap cells placed after routing can break the
 # spacing to wires already drawn over them.
@@ -24,19 +24,8 @@ write_verilog $build/final.v
 # ============================================================================
 # Timing on extracted parasitics
 # ============================================================================
-# Sign-off extracts the slow corner with the kit's maximum-RC rules and the
-# fast corner with its minimum-RC rules. The flow's last figures come from
-# the same rules, with the kit's resistance of each cut, since the
-# technology LEF gives cuts none.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-foreach {corner model} {slow max fast min} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules.$model.calibre
-  write_spef $build/final_$corner.spef
-}
+source flow/parasitics.tcl
+extract_corners final
 foreach corner {slow fast} {
   read_spef -corner $corner $build/final_$corner.spef
 }

@@ -6,8 +6,9 @@ RIS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 RIS_BUILD ?= $(RIS_ROOT)/build/ris
 RIS_GRADE ?= $(RIS_ROOT)/build/grade
 RIS_CORES  = 8
-# The detailed router and its antenna rounds run on 12 threads, the count
-# that run 008 used; every other stage on RIS_CORES.
+# The detailed router, its antenna rounds and the repair of the routed
+# database run on 12 threads, the count that run 008 used; every other
+# stage on RIS_CORES.
 RIS_THREADS_5_2_route = 12
 
 include $(RIS_ROOT)/flow/config.mk
@@ -94,18 +95,39 @@ $(eval $(call ris_stage,4_3_shift_hold,shift_hold,4_2_cts_repair))
 $(eval $(call ris_stage,5_1_global_route,global_route,4_3_shift_hold))
 $(RIS_BUILD)/4_3_shift_hold.stamp: $(RIS_ROOT)/constraints/shift.sdc
 $(eval $(call ris_stage,5_2_route,detail_route,5_1_global_route))
-$(eval $(call ris_stage,final,fill,5_2_route))
+# The routed database is extracted with sign-off's rules and repaired on
+# those parasitics, where the repair changes it routed again (flow/eco.tcl),
+# in two rounds: the second works on the first one's extraction. Then it is
+# filled. An extraction writes only its two SPEF files.
+# $(call ris_extract,STAGE,SPEF PREFIX)
+define ris_extract
+$(RIS_BUILD)/$(2).stamp: $(RIS_BUILD)/$(1).odb $(RIS_ROOT)/flow/extract.tcl \
+                         $(RIS_ROOT)/flow/parasitics.tcl $(RIS_COMMON) FORCE
+	$$(call write_stamp,$(2))
 
-# The repair of the routed database reads the fill stage's extraction and
-# stands apart from the chain for now: its detailed route of about 1,000
-# changed nets took 46 minutes on run 008's database, and each antenna round
-# after it about 20 more.
-$(RIS_BUILD)/5_3_eco.stamp: $(RIS_BUILD)/5_2_route.odb $(RIS_BUILD)/final.odb $(RIS_ROOT)/flow/eco.tcl $(RIS_COMMON) FORCE
-	$(call write_stamp,5_3_eco)
-
-$(RIS_BUILD)/5_3_eco.odb: $(RIS_BUILD)/5_3_eco.stamp
+$(RIS_BUILD)/$(2)_slow.spef: $(RIS_BUILD)/$(2).stamp
 	@mkdir -p $(RIS_BUILD)/logs $(RIS_BUILD)/reports
-	$(RIS_OPENROAD) -log $(RIS_BUILD)/logs/5_3_eco.log flow/eco.tcl
+	export RIS_EXTRACT_STAGE=$(1) && $(RIS_OPENROAD) -log $(RIS_BUILD)/logs/$(2).log flow/extract.tcl
+endef
+
+# $(call ris_eco,ROUND,DATABASE READ,SPEF PREFIX,DATABASE WRITTEN)
+define ris_eco
+$(RIS_BUILD)/$(4).stamp: $(RIS_BUILD)/$(2).odb $(RIS_BUILD)/$(3)_slow.spef \
+                         $(RIS_ROOT)/flow/eco.tcl $(RIS_COMMON) FORCE
+	$$(call write_stamp,$(4))
+
+$(RIS_BUILD)/$(4).odb: $(RIS_BUILD)/$(4).stamp
+	@mkdir -p $(RIS_BUILD)/logs $(RIS_BUILD)/reports
+	export RIS_ECO_ROUND=$(1) && $(call ris_openroad,$(RIS_THREADS_5_2_route)) -log $(RIS_BUILD)/logs/$(4).log flow/eco.tcl
+endef
+
+$(eval $(call ris_extract,5_2_route,5_2_extract))
+$(eval $(call ris_eco,1,5_2_route,5_2_extract,5_3_eco))
+$(eval $(call ris_extract,5_3_eco,5_3_extract))
+$(eval $(call ris_eco,2,5_3_eco,5_3_extract,5_4_eco))
+
+$(eval $(call ris_stage,final,fill,5_4_eco))
+$(RIS_BUILD)/final.stamp: $(RIS_ROOT)/flow/parasitics.tcl
 
 .PHONY: floorplan place cts route final gds eco
 floorplan: $(RIS_BUILD)/2_5_pdn.odb
@@ -114,7 +136,7 @@ cts:       $(RIS_BUILD)/4_3_shift_hold.odb
 route:     $(RIS_BUILD)/5_2_route.odb
 final:     $(RIS_BUILD)/final.odb
 gds:       $(RIS_BUILD)/final.gds
-eco:       $(RIS_BUILD)/5_3_eco.odb
+eco:       $(RIS_BUILD)/5_4_eco.odb
 
 # ============================================================================
 # GDS
