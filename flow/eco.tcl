@@ -103,6 +103,65 @@ foreach net [$block getNets] {
 }
 
 # ============================================================================
+# Slew and capacitance: the nets
+# ============================================================================
+# repair_design is not used here. On these parasitics it has no estimate for
+# the nets that it makes (EST-0027), so it sized its buffers by wire-load
+# models: on run 011's database it put a clkbuf_1 on a 430 um net (3.6 ns
+# of slew) and a buf_16 beside a driver whose long net it was meant to split.
+# Each net over the slew limit at either corner gets instead one buffer on
+# its way: beside a driver that is a logic gate, half way to the loads'
+# centre from a buffer or inverter. The antenna diodes on the net go, since
+# they were placed for the old route; the antenna rounds below place what
+# the new route needs. The diodes go before the incremental route starts,
+# whose antenna repair otherwise meets the removed cells (a crash in
+# RepairAntennas::setDiodeLoc).
+proc slew_violator_nets {scene} {
+  set report $::build/reports/${::eco_out}_slew_$scene.rpt
+  report_check_types -scenes $scene -max_slew -violators > $report
+  set channel [open $report]
+  set nets {}
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    dict set nets [get_full_name $net] 1
+  }
+  close $channel
+  return [dict keys $nets]
+}
+set diode_master_name sky130_fd_sc_hd__diode_2
+set removed_diodes 0
+# Nets within 10% of the limit are split too, since their new neighbours
+# and vias move them by that much.
+set_max_transition 0.9 [current_design]
+set slew_nets [lsort -unique [concat [slew_violator_nets slow] [slew_violator_nets fast]]]
+set_max_transition 1.0 [current_design]
+proc split_net {block net_name} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    return NULL
+  }
+  return $net
+}
+foreach net_name $slew_nets {
+  set net [split_net $block $net_name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $diode_master_name} {
+      odb::dbInst_destroy [$iterm getInst]
+      incr removed_diodes
+    }
+  }
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 remove_fillers
@@ -177,55 +236,13 @@ foreach port {clk_core pclk} {
   lappend sram_nets [$net getName]
 }
 
-# ============================================================================
-# Slew and capacitance
-# ============================================================================
-# repair_design is not used here. On these parasitics it has no estimate for
-# the nets that it makes (EST-0027), so it sized its buffers by wire-load
-# models: on run 011's database it put a clkbuf_1 on a 430 um net (3.6 ns
-# of slew) and a buf_16 beside a driver whose long net it was meant to split.
-# Each net over the slew limit at either corner gets instead one buffer on
-# its way: beside a driver that is a logic gate, half way to the loads'
-# centre from a buffer or inverter. The antenna diodes on the net go, since
-# they were placed for the old route; the antenna rounds below place what
-# the new route needs.
-proc slew_violator_nets {scene} {
-  set report $::build/reports/${::eco_out}_slew_$scene.rpt
-  report_check_types -scenes $scene -max_slew -violators > $report
-  set channel [open $report]
-  set nets {}
-  foreach line [split [read $channel] \n] {
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    dict set nets [get_full_name $net] 1
-  }
-  close $channel
-  return [dict keys $nets]
-}
-set diode_master_name sky130_fd_sc_hd__diode_2
+# Slew and capacitance: the buffers
 set split_nets 0
-set removed_diodes 0
-# Nets within 10% of the limit are split too, since their new neighbours
-# and vias move them by that much.
-set_max_transition 0.9 [current_design]
-set slew_nets [lsort -unique [concat [slew_violator_nets slow] [slew_violator_nets fast]]]
-set_max_transition 1.0 [current_design]
 foreach net_name $slew_nets {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set net [split_net $block $net_name]
+  if {$net eq "NULL"} continue
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
   set driver_master [[$driver getInst] getMaster]
-  if {[$driver_master isBlock]} continue
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $diode_master_name} {
-      odb::dbInst_destroy [$iterm getInst]
-      incr removed_diodes
-    }
-  }
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
