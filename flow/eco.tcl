@@ -3,15 +3,16 @@
 # ----------------------------------------------------------------------------
 
 # Two rounds run, each on the extraction of the database before it:
-# round 1 repairs 5_2_route.odb into 5_3_eco.odb, and round 2 repairs that
-# into 5_4_eco.odb, on the nets that round 1 made and could only estimate.
+# round 1 repairs 5_2_route.odb into 5_3_eco.odb, and round 2 repairs
+# 5_3_antennas.odb, round 1's database after its antenna repair, into
+# 5_4_eco.odb, on the nets that round 1 made and could only estimate.
 # The round comes from RIS_ECO_ROUND (flow/flow.mk).
 set ::clock_tree_built 1
 source flow/setup.tcl
 set eco_round $::env(RIS_ECO_ROUND)
-set eco_in    [dict get {1 5_2_route   2 5_3_eco}     $eco_round]
-set eco_spef  [dict get {1 5_2_extract 2 5_3_extract} $eco_round]
-set eco_out   [dict get {1 5_3_eco     2 5_4_eco}     $eco_round]
+set eco_in    [dict get {1 5_2_route   2 5_3_antennas} $eco_round]
+set eco_spef  [dict get {1 5_2_extract 2 5_3_extract}  $eco_round]
+set eco_out   [dict get {1 5_3_eco     2 5_4_eco}      $eco_round]
 load_stage $eco_in.odb
 
 set block [ord::get_db_block]
@@ -112,10 +113,9 @@ foreach net [$block getNets] {
 # Each net over the slew limit at either corner gets instead one buffer on
 # its way: beside a driver that is a logic gate, half way to the loads'
 # centre from a buffer or inverter. The antenna diodes on the net go, since
-# they were placed for the old route; the antenna rounds below place what
-# the new route needs. The diodes go before the incremental route starts,
-# whose antenna repair otherwise meets the removed cells (a crash in
-# RepairAntennas::setDiodeLoc).
+# they were placed for the old route; the antenna stage after the round
+# places what the new route needs. The diodes go before the incremental
+# route starts.
 proc slew_violator_nets {scene} {
   set report $::build/reports/${::eco_out}_slew_$scene.rpt
   report_check_types -scenes $scene -max_slew -violators > $report
@@ -432,18 +432,7 @@ detailed_route \
 puts "eco: detailed route after [elapsed]"
 
 # Antennas
-set diode_master sky130_fd_sc_hd__diode_2
-set round 0
-while {[check_antennas -report_file $build/reports/${eco_out}_antennas_$round.rpt] > 0 && $round < 2} {
-  incr round
-  repair_antennas $diode_master -iterations 1 -diode_only
-  detailed_route \
-    -output_drc $build/reports/${eco_out}_drc_$round.rpt \
-    -verbose 1
-  puts "eco: antenna round $round after [elapsed]"
-}
-set antennas [check_antennas -report_file $build/reports/${eco_out}_antennas.rpt]
-puts "eco: $antennas antenna violations after $round repair rounds"
-
+# The new wires are checked and repaired in the next stage
+# (flow/eco_antennas.tcl), in a session of its own.
 puts "eco: done after [elapsed]"
 write_db $build/$eco_out.odb

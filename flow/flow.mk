@@ -97,8 +97,10 @@ $(RIS_BUILD)/4_3_shift_hold.stamp: $(RIS_ROOT)/constraints/shift.sdc
 $(eval $(call ris_stage,5_2_route,detail_route,5_1_global_route))
 # The routed database is extracted with sign-off's rules and repaired on
 # those parasitics, where the repair changes it routed again (flow/eco.tcl),
-# in two rounds: the second works on the first one's extraction. Then it is
-# filled. An extraction writes only its two SPEF files.
+# in two rounds: the second works on the first one's extraction. Each round
+# is followed by its antenna repair in a session of its own
+# (flow/eco_antennas.tcl). Then the database is filled. An extraction writes
+# only its two SPEF files.
 # $(call ris_extract,STAGE,SPEF PREFIX)
 define ris_extract
 $(RIS_BUILD)/$(2).stamp: $(RIS_BUILD)/$(1).odb $(RIS_ROOT)/flow/extract.tcl \
@@ -121,12 +123,24 @@ $(RIS_BUILD)/$(4).odb: $(RIS_BUILD)/$(4).stamp
 	export RIS_ECO_ROUND=$(1) && $(call ris_openroad,$(RIS_THREADS_5_2_route)) -log $(RIS_BUILD)/logs/$(4).log flow/eco.tcl
 endef
 
+# $(call ris_antennas,STAGE): antenna repair of a round's database
+define ris_antennas
+$(RIS_BUILD)/$(1)_antennas.stamp: $(RIS_BUILD)/$(1)_eco.odb $(RIS_ROOT)/flow/eco_antennas.tcl $(RIS_COMMON) FORCE
+	$$(call write_stamp,$(1)_antennas)
+
+$(RIS_BUILD)/$(1)_antennas.odb: $(RIS_BUILD)/$(1)_antennas.stamp
+	@mkdir -p $(RIS_BUILD)/logs $(RIS_BUILD)/reports
+	export RIS_ANTENNA_STAGE=$(1) && $(call ris_openroad,$(RIS_THREADS_5_2_route)) -log $(RIS_BUILD)/logs/$(1)_antennas.log flow/eco_antennas.tcl
+endef
+
 $(eval $(call ris_extract,5_2_route,5_2_extract))
 $(eval $(call ris_eco,1,5_2_route,5_2_extract,5_3_eco))
-$(eval $(call ris_extract,5_3_eco,5_3_extract))
-$(eval $(call ris_eco,2,5_3_eco,5_3_extract,5_4_eco))
+$(eval $(call ris_antennas,5_3))
+$(eval $(call ris_extract,5_3_antennas,5_3_extract))
+$(eval $(call ris_eco,2,5_3_antennas,5_3_extract,5_4_eco))
+$(eval $(call ris_antennas,5_4))
 
-$(eval $(call ris_stage,final,fill,5_4_eco))
+$(eval $(call ris_stage,final,fill,5_4_antennas))
 $(RIS_BUILD)/final.stamp: $(RIS_ROOT)/flow/parasitics.tcl
 
 .PHONY: floorplan place cts route final gds eco
@@ -136,7 +150,7 @@ cts:       $(RIS_BUILD)/4_3_shift_hold.odb
 route:     $(RIS_BUILD)/5_2_route.odb
 final:     $(RIS_BUILD)/final.odb
 gds:       $(RIS_BUILD)/final.gds
-eco:       $(RIS_BUILD)/5_4_eco.odb
+eco:       $(RIS_BUILD)/5_4_antennas.odb
 
 # ============================================================================
 # GDS
