@@ -2,18 +2,24 @@
 # eco.tcl  Repair of the routed design on sign-off parasitics
 # ----------------------------------------------------------------------------
 
-# Two rounds run, each on the extraction of the database before it:
-# round 1 repairs 5_2_route.odb into 5_3_eco.odb, and round 2 repairs
-# 5_3_antennas.odb, round 1's database after its antenna repair, into
-# 5_4_eco.odb, on the nets that round 1 made and could only estimate.
-# The round comes from RIS_ECO_ROUND (flow/flow.mk).
+# Three functional rounds run, each on the extraction of the database
+# before it: round 1 repairs 5_2_route.odb into 5_3_eco.odb, and rounds 2
+# and 3 repair the database of the round before, after its antenna repair
+# (5_3_antennas.odb, 5_4_antennas.odb), into 5_4_eco.odb and 5_5_eco.odb,
+# on the nets that the round before made and could only estimate. Round 4
+# reads the shift constraints and repairs only hold, on 5_5_antennas.odb
+# into 5_6_eco.odb: every round routes the clock port nets again, which
+# moves the clock arrivals by a few ps, and run 012, with two rounds, ended
+# a scan-in hold path at ff 1.7 ps short. The round comes from
+# RIS_ECO_ROUND (flow/flow.mk).
 set ::clock_tree_built 1
 source flow/setup.tcl
 set eco_round $::env(RIS_ECO_ROUND)
-set eco_in    [dict get {1 5_2_route   2 5_3_antennas} $eco_round]
-set eco_spef  [dict get {1 5_2_extract 2 5_3_extract}  $eco_round]
-set eco_out   [dict get {1 5_3_eco     2 5_4_eco}      $eco_round]
-load_stage $eco_in.odb
+set eco_in    [dict get {1 5_2_route   2 5_3_antennas 3 5_4_antennas 4 5_5_antennas} $eco_round]
+set eco_spef  [dict get {1 5_2_extract 2 5_3_extract  3 5_4_extract  4 5_5_extract}  $eco_round]
+set eco_out   [dict get {1 5_3_eco     2 5_4_eco      3 5_5_eco      4 5_6_eco}      $eco_round]
+set eco_mode  [expr {$eco_round == 4 ? "shift" : "func"}]
+load_stage $eco_in.odb [expr {$eco_mode eq "shift" ? "constraints/shift.sdc" : ""}]
 
 set block [ord::get_db_block]
 set started [clock seconds]
@@ -103,60 +109,62 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [net_pins $net]
 }
 
-# ============================================================================
-# Slew and capacitance: the nets
-# ============================================================================
-# repair_design is not used here. On these parasitics it has no estimate for
-# the nets that it makes (EST-0027), so it sized its buffers by wire-load
-# models: on run 011's database it put a clkbuf_1 on a 430 um net (3.6 ns
-# of slew) and a buf_16 beside a driver whose long net it was meant to split.
-# Each net over the slew limit at either corner gets instead one buffer on
-# its way: beside a driver that is a logic gate, half way to the loads'
-# centre from a buffer or inverter. The antenna diodes on the net go, since
-# they were placed for the old route; the antenna stage after the round
-# places what the new route needs. The diodes go before the incremental
-# route starts.
-proc slew_violator_nets {scene} {
-  set report $::build/reports/${::eco_out}_slew_$scene.rpt
-  report_check_types -scenes $scene -max_slew -violators > $report
-  set channel [open $report]
-  set nets {}
-  foreach line [split [read $channel] \n] {
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    dict set nets [get_full_name $net] 1
+if {$eco_mode eq "func"} {
+  # ============================================================================
+  # Slew and capacitance: the nets
+  # ============================================================================
+  # repair_design is not used here. On these parasitics it has no estimate for
+  # the nets that it makes (EST-0027), so it sized its buffers by wire-load
+  # models: on run 011's database it put a clkbuf_1 on a 430 um net (3.6 ns
+  # of slew) and a buf_16 beside a driver whose long net it was meant to split.
+  # Each net over the slew limit at either corner gets instead one buffer on
+  # its way: beside a driver that is a logic gate, half way to the loads'
+  # centre from a buffer or inverter. The antenna diodes on the net go, since
+  # they were placed for the old route; the antenna stage after the round
+  # places what the new route needs. The diodes go before the incremental
+  # route starts.
+  proc slew_violator_nets {scene} {
+    set report $::build/reports/${::eco_out}_slew_$scene.rpt
+    report_check_types -scenes $scene -max_slew -violators > $report
+    set channel [open $report]
+    set nets {}
+    foreach line [split [read $channel] \n] {
+      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      dict set nets [get_full_name $net] 1
+    }
+    close $channel
+    return [dict keys $nets]
   }
-  close $channel
-  return [dict keys $nets]
-}
-set diode_master_name sky130_fd_sc_hd__diode_2
-set removed_diodes 0
-# Nets within 10% of the limit are split too, since their new neighbours
-# and vias move them by that much.
-set_max_transition 0.9 [current_design]
-set slew_nets [lsort -unique [concat [slew_violator_nets slow] [slew_violator_nets fast]]]
-set_max_transition 1.0 [current_design]
-proc split_net {block net_name} {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-    return NULL
+  set diode_master_name sky130_fd_sc_hd__diode_2
+  set removed_diodes 0
+  # Nets within 10% of the limit are split too, since their new neighbours
+  # and vias move them by that much.
+  set_max_transition 0.9 [current_design]
+  set slew_nets [lsort -unique [concat [slew_violator_nets slow] [slew_violator_nets fast]]]
+  set_max_transition 1.0 [current_design]
+  proc split_net {block net_name} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      return NULL
+    }
+    return $net
   }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-    return NULL
-  }
-  return $net
-}
-foreach net_name $slew_nets {
-  set net [split_net $block $net_name]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $diode_master_name} {
-      odb::dbInst_destroy [$iterm getInst]
-      incr removed_diodes
+  foreach net_name $slew_nets {
+    set net [split_net $block $net_name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $diode_master_name} {
+        odb::dbInst_destroy [$iterm getInst]
+        incr removed_diodes
+      }
     }
   }
 }
@@ -179,45 +187,138 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
-# SRAM read data
-# A dout1 pin within 5% of the macro Liberty's limits (27.6 fF, fanout 4)
-# gets a buf_8 beside it, which then drives the whole net.
-set dout_limit  [expr {0.95 * 0.0276e-12}]
-set dout_fanout 4
-set dout_buffers 0
-foreach sram $srams {
-  foreach iterm [$sram getITerms] {
-    if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    set net_name [[$iterm getNet] getName]
-    set net  [get_nets $net_name]
-    set load [$net capacitance slow max]
-    set fanout [expr {[llength [[$iterm getNet] getITerms]] - 1}]
-    if {$load <= $dout_limit && $fanout <= $dout_fanout} continue
-    lassign [$iterm getAvgXY] found x y
-    set name [string map {. _ / _ [ _ ] {} \\ {}} "[$sram getName]_[[$iterm getMTerm] getName]"]
-    insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_8 -location [list [um $x] [um $y]] \
-      -buffer_name ${name}_buffer -net_name ${name}_buffered
-    incr dout_buffers
-  }
-}
-puts "eco: $dout_buffers dout1 buffers"
-
-# SRAM input transitions
-# The nets that miss the limit are routed again. Their driver stands beside
-# the pin, so the miss comes from a detour in the route, and a fresh global
-# route of the net only is needed. Reconnecting the pin marks it for that,
-# and the net is kept from repair again afterwards.
 set sram_nets {}
-foreach miss [sram_slew_misses] {
-  set iterm [lindex $miss 0]
-  set net [$iterm getNet]
-  $net setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $net setDoNotTouch 1
-  lappend sram_nets [$net getName]
+if {$eco_mode eq "func"} {
+  # SRAM read data
+  # A dout1 pin within 5% of the macro Liberty's limits (27.6 fF, fanout 4)
+  # gets a buf_8 beside it, which then drives the whole net.
+  set dout_limit  [expr {0.95 * 0.0276e-12}]
+  set dout_fanout 4
+  set dout_buffers 0
+  foreach sram $srams {
+    foreach iterm [$sram getITerms] {
+      if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set net_name [[$iterm getNet] getName]
+      set net  [get_nets $net_name]
+      set load [$net capacitance slow max]
+      set fanout [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      if {$load <= $dout_limit && $fanout <= $dout_fanout} continue
+      lassign [$iterm getAvgXY] found x y
+      set name [string map {. _ / _ [ _ ] {} \\ {}} "[$sram getName]_[[$iterm getMTerm] getName]"]
+      insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_8 -location [list [um $x] [um $y]] \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered
+      incr dout_buffers
+    }
+  }
+  puts "eco: $dout_buffers dout1 buffers"
+
+  # SRAM input transitions
+  # The nets that miss the limit are routed again. Their driver stands beside
+  # the pin, so the miss comes from a detour in the route, and a fresh global
+  # route of the net only is needed. Reconnecting the pin marks it for that,
+  # and the net is kept from repair again afterwards.
+  set sram_nets {}
+  foreach miss [sram_slew_misses] {
+    set iterm [lindex $miss 0]
+    set net [$iterm getNet]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch 1
+    lappend sram_nets [$net getName]
+  }
+  puts "eco: [llength $sram_nets] SRAM input nets routed again"
+
+  # Slew and capacitance: the buffers
+  set split_nets 0
+  foreach net_name $slew_nets {
+    set net [split_net $block $net_name]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    set driver_master [[$driver getInst] getMaster]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] == 0} continue
+    lassign [$driver getAvgXY] found dx dy
+    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set fraction [expr {[regexp {__(buf|clkbuf|inv|clkinv)_} [$driver_master getName]] ? 0.5 : 0.1}]
+    set x [expr {round($dx + $fraction * ($cx - $dx))}]
+    set y [expr {round($dy + $fraction * ($cy - $dy))}]
+    set load [[get_nets $net_name] capacitance slow max]
+    set cell [expr {$load > 0.3e-12 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+    insert_buffer -net [get_nets $net_name] -buffer_cell $cell -location [list [um $x] [um $y]] \
+      -buffer_name eco${eco_round}_slew_$split_nets -net_name eco${eco_round}_slew_net_$split_nets
+    incr split_nets
+  }
+  puts "eco: $split_nets nets split for slew, $removed_diodes diodes removed from them"
+
+  # Setup
+  # Sizing and pin swaps keep each net's pins and wire, so the extracted
+  # parasitics stay valid for them. Buffering is left out: without an estimate
+  # for the new nets it fails on most drivers (RSZ-0075) and sizes the rest by
+  # wire-load models.
+  repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap"
+
+  # SRAM write clocks
+  # The clock tree stage brings every SRAM write clock (clk0) to within
+  # 0.05 ns of the mean register arrival (flow/cts.tcl). Where a macro's
+  # write port still misses setup here, on the copy-back address and data
+  # that cross the core, its clk0 leaf gets clkbuf_2 stages ahead of it,
+  # as in the tree stage, one at a time while the port's worst setup slack is
+  # under 0.02 ns and its worst hold slack, over both corners, is at least
+  # 0.05 ns; at most four. The hold repair below then mends the hold misses
+  # that the last stage makes. Pin slacks read in ns.
+  # The macro's read clock clk1 is left as it is, and the read data that
+  # clk0 launches from port 0 is not used.
+  proc write_port_pins {sram} {
+    set name [string map {\\ {}} [$sram getName]]
+    set pins {}
+    foreach iterm [$sram getITerms] {
+      set terminal [[$iterm getMTerm] getName]
+      if {[$iterm getNet] eq "NULL" || ![regexp {^(addr0|din0|wmask0)\[|^(csb0|web0)$} $terminal]} continue
+      lappend pins [get_pins $name/$terminal]
+    }
+    return $pins
+  }
+  proc worst_pin_slack {pins property} {
+    set worst 1.0
+    foreach pin $pins {
+      set slack [get_property $pin $property]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+  set skew_stages 0
+  foreach sram $srams {
+    set clock_iterm [$sram findITerm clk0]
+    set leaf [[[$clock_iterm getNet] getFirstOutput] getInst]
+    set pins [write_port_pins $sram]
+    for {set stage 1} {$stage <= 4} {incr stage} {
+      set setup [worst_pin_slack $pins slack_max]
+      set hold  [worst_pin_slack $pins slack_min]
+      if {$setup >= 0.02 || $hold < 0.05} break
+      set input_net [[$leaf findITerm A] getNet]
+      lassign [[$leaf findITerm A] getAvgXY] found x y
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [sta::find_net [$input_net getName]] \
+        -load_pins [list [sta::find_pin "[$leaf getName]/A"]] -location [list [um $x] [um $y]] \
+        -buffer_name [$leaf getName]_eco${eco_round}_delay_$stage -net_name [$leaf getName]_eco${eco_round}_delay_$stage
+      incr skew_stages
+    }
+    puts [format "eco: %s write port setup %.4f ns, hold %.4f ns after %d stages" \
+      [$sram getName] [worst_pin_slack $pins slack_max] [worst_pin_slack $pins slack_min] \
+      [expr {$stage - 1}]]
+  }
+  puts "eco: $skew_stages SRAM write-clock delay stages"
 }
-puts "eco: [llength $sram_nets] SRAM input nets routed again"
 
 # Port clock nets
 # A detailed route of a routed database that was read back drops the met4
@@ -235,96 +336,6 @@ foreach port {clk_core pclk} {
   $net setDoNotTouch $kept
   lappend sram_nets [$net getName]
 }
-
-# Slew and capacitance: the buffers
-set split_nets 0
-foreach net_name $slew_nets {
-  set net [split_net $block $net_name]
-  if {$net eq "NULL"} continue
-  set driver [$net getFirstOutput]
-  set driver_master [[$driver getInst] getMaster]
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {[llength $xs] == 0} continue
-  lassign [$driver getAvgXY] found dx dy
-  set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-  set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-  set fraction [expr {[regexp {__(buf|clkbuf|inv|clkinv)_} [$driver_master getName]] ? 0.5 : 0.1}]
-  set x [expr {round($dx + $fraction * ($cx - $dx))}]
-  set y [expr {round($dy + $fraction * ($cy - $dy))}]
-  set load [[get_nets $net_name] capacitance slow max]
-  set cell [expr {$load > 0.3e-12 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
-  insert_buffer -net [get_nets $net_name] -buffer_cell $cell -location [list [um $x] [um $y]] \
-    -buffer_name eco${eco_round}_slew_$split_nets -net_name eco${eco_round}_slew_net_$split_nets
-  incr split_nets
-}
-puts "eco: $split_nets nets split for slew, $removed_diodes diodes removed from them"
-
-# Setup
-# Sizing and pin swaps keep each net's pins and wire, so the extracted
-# parasitics stay valid for them. Buffering is left out: without an estimate
-# for the new nets it fails on most drivers (RSZ-0075) and sizes the rest by
-# wire-load models.
-repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap"
-
-# SRAM write clocks
-# The clock tree stage brings every SRAM write clock (clk0) to within
-# 0.05 ns of the mean register arrival (flow/cts.tcl). Where a macro's
-# write port still misses setup here, on the copy-back address and data
-# that cross the core, its clk0 leaf gets clkbuf_2 stages ahead of it,
-# as in the tree stage, one at a time while the port's worst setup slack is
-# under 0.02 ns and its worst hold slack, over both corners, is at least
-# 0.05 ns; at most four. The hold repair below then mends the hold misses
-# that the last stage makes. Pin slacks read in ns.
-# The macro's read clock clk1 is left as it is, and the read data that
-# clk0 launches from port 0 is not used.
-proc write_port_pins {sram} {
-  set name [string map {\\ {}} [$sram getName]]
-  set pins {}
-  foreach iterm [$sram getITerms] {
-    set terminal [[$iterm getMTerm] getName]
-    if {[$iterm getNet] eq "NULL" || ![regexp {^(addr0|din0|wmask0)\[|^(csb0|web0)$} $terminal]} continue
-    lappend pins [get_pins $name/$terminal]
-  }
-  return $pins
-}
-proc worst_pin_slack {pins property} {
-  set worst 1.0
-  foreach pin $pins {
-    set slack [get_property $pin $property]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-set skew_stages 0
-foreach sram $srams {
-  set clock_iterm [$sram findITerm clk0]
-  set leaf [[[$clock_iterm getNet] getFirstOutput] getInst]
-  set pins [write_port_pins $sram]
-  for {set stage 1} {$stage <= 4} {incr stage} {
-    set setup [worst_pin_slack $pins slack_max]
-    set hold  [worst_pin_slack $pins slack_min]
-    if {$setup >= 0.02 || $hold < 0.05} break
-    set input_net [[$leaf findITerm A] getNet]
-    lassign [[$leaf findITerm A] getAvgXY] found x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [sta::find_net [$input_net getName]] \
-      -load_pins [list [sta::find_pin "[$leaf getName]/A"]] -location [list [um $x] [um $y]] \
-      -buffer_name [$leaf getName]_eco${eco_round}_delay_$stage -net_name [$leaf getName]_eco${eco_round}_delay_$stage
-    incr skew_stages
-  }
-  puts [format "eco: %s write port setup %.4f ns, hold %.4f ns after %d stages" \
-    [$sram getName] [worst_pin_slack $pins slack_max] [worst_pin_slack $pins slack_min] \
-    [expr {$stage - 1}]]
-}
-puts "eco: $skew_stages SRAM write-clock delay stages"
 
 repair_timing -hold -hold_margin 0.02
 puts "eco: repaired after [elapsed]"

@@ -10,13 +10,13 @@
 # gets a diode_2 beside its cell in each round, the detailed placer
 # legalizes the diodes alone, and the detailed route connects them; at most
 # three rounds. The stage comes from RIS_ANTENNA_STAGE (flow/flow.mk): 5_3
-# after round 1, 5_4 after round 2.
+# to 5_6 after repair rounds 1 to 4.
 
 set ::clock_tree_built 1
 source flow/setup.tcl
 set stage $::env(RIS_ANTENNA_STAGE)
-set stage_in  [dict get {5_3 5_3_eco      5_4 5_4_eco}      $stage]
-set stage_out [dict get {5_3 5_3_antennas 5_4 5_4_antennas} $stage]
+set stage_in  [dict get {5_3 5_3_eco 5_4 5_4_eco 5_5 5_5_eco 5_6 5_6_eco} $stage]
+set stage_out [dict get {5_3 5_3_antennas 5_4 5_4_antennas 5_5 5_5_antennas 5_6 5_6_antennas} $stage]
 load_stage $stage_in.odb
 set block [ord::get_db_block]
 

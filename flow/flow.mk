@@ -97,10 +97,10 @@ $(RIS_BUILD)/4_3_shift_hold.stamp: $(RIS_ROOT)/constraints/shift.sdc
 $(eval $(call ris_stage,5_2_route,detail_route,5_1_global_route))
 # The routed database is extracted with sign-off's rules and repaired on
 # those parasitics, where the repair changes it routed again (flow/eco.tcl),
-# in two rounds: the second works on the first one's extraction. Each round
-# is followed by its antenna repair in a session of its own
-# (flow/eco_antennas.tcl). Then the database is filled. An extraction writes
-# only its two SPEF files.
+# in three rounds and a fourth that repairs hold in shift mode, each on the
+# extraction of the round before. Each round is followed by its antenna
+# repair in a session of its own (flow/eco_antennas.tcl). Then the database
+# is filled. An extraction writes only its two SPEF files.
 # $(call ris_extract,STAGE,SPEF PREFIX)
 define ris_extract
 $(RIS_BUILD)/$(2).stamp: $(RIS_BUILD)/$(1).odb $(RIS_ROOT)/flow/extract.tcl \
@@ -139,8 +139,15 @@ $(eval $(call ris_antennas,5_3))
 $(eval $(call ris_extract,5_3_antennas,5_3_extract))
 $(eval $(call ris_eco,2,5_3_antennas,5_3_extract,5_4_eco))
 $(eval $(call ris_antennas,5_4))
+$(eval $(call ris_extract,5_4_antennas,5_4_extract))
+$(eval $(call ris_eco,3,5_4_antennas,5_4_extract,5_5_eco))
+$(eval $(call ris_antennas,5_5))
+$(eval $(call ris_extract,5_5_antennas,5_5_extract))
+$(eval $(call ris_eco,4,5_5_antennas,5_5_extract,5_6_eco))
+$(eval $(call ris_antennas,5_6))
+$(RIS_BUILD)/5_6_eco.stamp: $(RIS_ROOT)/constraints/shift.sdc
 
-$(eval $(call ris_stage,final,fill,5_4_antennas))
+$(eval $(call ris_stage,final,fill,5_6_antennas))
 $(RIS_BUILD)/final.stamp: $(RIS_ROOT)/flow/parasitics.tcl
 
 .PHONY: floorplan place cts route final gds eco
@@ -150,7 +157,7 @@ cts:       $(RIS_BUILD)/4_3_shift_hold.odb
 route:     $(RIS_BUILD)/5_2_route.odb
 final:     $(RIS_BUILD)/final.odb
 gds:       $(RIS_BUILD)/final.gds
-eco:       $(RIS_BUILD)/5_4_antennas.odb
+eco:       $(RIS_BUILD)/5_6_antennas.odb
 
 # ============================================================================
 # GDS
