@@ -770,6 +770,22 @@ layers, were placed on 16,424 pins in run 007, and their load caused most of tha
 Hold is repaired in each mode. The functional constraints carry no hold check from the scan inputs,
 so a stage after the clock tree reads the shift constraints alone and repairs hold there, and the
 following stage repairs functional setup and hold again on global-route parasitics.
+
+The routed database is then repaired in two rounds, each on the extraction of the database before it
+with sign-off's rules. A round splits every net whose transition exceeds 0.9 ns at either corner with
+one buffer, beside a driving gate or half way from a driving buffer to its loads, and takes the antenna
+diodes off the net; it sizes cells and swaps pins for setup; it delays the write clocks of SRAMs whose
+write ports still miss setup (section 12); it repairs hold; and it routes again only the nets that
+changed. A stage of its own then places a diode beside each gate pin that breaks the antenna ratio on
+the new wires and routes those nets again, for at most three rounds; repair_antennas stopped with a
+crash on the first round's database, in the round's session and in a session of its own. The buffers of
+the earlier repairs are chosen on estimated wires, and the routed wires detour along the macro edges
+where the write-port pins sit, which no estimate sees: in run 011, 66 pins missed the transition limit
+at ss, the worst on a net of 0.59 pF along the north macro row with 13 diodes. repair_design is not used
+on extracted parasitics, since it has no estimate for the nets that it makes and sized its buffers by
+wire-load models in the trials on run 011's database. The second round repairs what the first round's
+new nets, which it could only estimate, give once routed.
+
 12 Clock tree
 =============
 
@@ -841,6 +857,12 @@ load, clocked the write ports 0.37 ns before the mean and 0.55 ns before the reg
 their data in run 010, where 130 write-port endpoints missed setup at ss by up to 0.871 ns (design
 review finding T4). The read clock (clk1) stays at its clkbuf_8 alone, since the read data leaves the
 macro after the falling edge of clk1 and its register has half a period.
+
+The routed repair (section 11.6) gives a write clock up to four further clkbuf_2 stages, one at a time,
+while its port's worst setup slack on the extracted parasitics is under 0.02 ns and its worst hold
+slack at either corner is at least 0.05 ns; the hold repair that follows mends what the last stage
+costs. The ports that take them are those fed across the core by the copy-back address and data, whose
+paths from the east edge reach the west macros through about 5 mm of wire.
 
 The following table gives the insertion delay at the slow corner on placement parasitics, with the
 constraints' derates (cells 1.155 late, nets 1.05 late). The port-register row gives their spread about

@@ -267,8 +267,8 @@ design to the floorplan and scan targets. Other targets:
 | make place | scan swap, global placement, chain stitching, repair, detailed placement |
 | make cts | clock gate clones, clock trees, setup and hold repair, hold repair in shift mode |
 | make route | global route and repair, detailed route with the trunk rule, antenna repair on the routed wires |
+| make eco | two rounds of repair of the routed database, each on the extraction of the database before it: slew splits, sizing, SRAM write-clock delay, hold, and a route of the changed nets (build/ris/5_3_eco.odb, 5_4_eco.odb) |
 | make gds | filler, build/ris/final.odb, final.def, final.v and final.gds |
-| make eco | repair of the routed database on extracted parasitics, build/ris/5_3_eco.odb (not in the chain to GDS) |
 | make signoff | everything to GDS, then `signoff run signoff/ris.toml` and the project's own checks below |
 | make views | hand-off views under build/views: GDS read back in KLayout, LEF abstract, derated Liberty and SPEF for each corner, netlist, SDC of each mode and corner, port slacks under the SDC views, grade script, trunk report |
 | make integration-tables | writes the timing tables of doc/integration.rst from build/views and the last sign-off run |
