@@ -103,6 +103,19 @@ The remaining path launches on the east edge and reaches the north macro row thr
 behind an a31oi_4 that takes 0.77 ns into 52 fF; its write clock has three stages from the repair, and
 the port's hold slack at ff, 0.03 ns in the repair's view, stops a fourth under the 0.05 ns rule.
 
+Record and release check
+------------------------
+
+With the electrical row removed, ``signoff run signoff/ris.toml --record -j 8`` on run 013's build, in
+a separate checkout of commit aff7d9c, wrote runs/signoff.csv and printed::
+
+    SIGNOFF OPEN ris (not signed off): 27 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``signoff run signoff/ris.toml --release -j 8`` on the same build, with the release checkout at commit
+53cc7fe (which holds that record), printed::
+
+    SIGNOFF FAIL ris (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels, faults
+
 What went unchecked
 -------------------
 

@@ -15,7 +15,7 @@ integration notes are in doc/integration.rst.
 
 ![Routed design](doc/layout_routed.png)
 
-The picture shows the routed design of run 011, the database of release 1.2: the north macro row with
+The picture shows the routed design of run 013, the database of release 1.3: the north macro row with
 write-data slices 0 to 3 and the queue macro, the south row with slices 4 to 8, and the logic in the
 central band. doc/clock_tree.png shows the clock nets of the same database over its placement (trunk
 nets in yellow, group and leaf nets in blue, macros in white outline), and doc/congestion.png its
@@ -40,18 +40,18 @@ endpoints from recovery.seq_rank to recovery.timer, through 24 gates and two buf
 is now abandoned one cycle after the state table takes the fault, and steps 2 and 3 see a change of
 pwr_good one cycle later (specification sections 4.3 and 6.1). The bench, coverage and mutant checks
 pass on the changed RTL with the same uncovered branches and the same surviving mutant as before, and
-runs 010 and 011 were built from it.
+runs 010 to 013 were built from it.
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
 | die | 2,872.24 um | 1,795.20 um | 5,156,245 um2 |
 | core | 2,852.00 um | 1,773.44 um | 5,057,851 um2 |
 
-Release 1.2 is not signed off. Its release run (run 011, runs/011-third-pass.rst) ends in SIGNOFF FAIL,
-with the slack and electrical checks open on listed misses, and two of the project's own checks
-(trunk, transition) fail. Routing, DRC, LVS, antenna and the clock checks pass, and no signal net has
-wire on met5. Every miss stands in signoff/pending with its figure. The table below gives each target of
-the specification against its measured result.
+Release 1.3 is not signed off. Its release run (run 013, runs/013-repair-rounds.rst) ends in SIGNOFF
+FAIL with one check open, slack, on a single setup endpoint (-0.124 ns at ss), and one of the project's
+own checks (trunk) fails. Electrical, antenna, routing, DRC, LVS and the clock checks pass, and no
+signal net has wire on met5. Every miss stands in signoff/pending with its figure. The table below gives
+each target of the specification against its measured result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,31 +59,94 @@ the specification against its measured result.
 | Egress burst rate | 100% | 100.00% | bench run workload |
 | Idle-queue write latency | at most 6 cycles | 5 cycles | bench run latency |
 | Copy-back share of egress slots | at most 25% | 25.00% | bench run copyback |
-| Mutants caught (all, control) | 85%, 70% | 96.7% (29 of 30, one survivor), 100% (20 of 20, one equivalent) | run 011 sign-off, mutants.csv |
-| Line and branch coverage | 90%, 90% | pass | run 011 sign-off |
-| Synthesized cells | 34,000 planned, 68,000 ceiling | 33,965 | run 011 sign-off |
-| Starting utilization, aspect ratio | 45%, 1.6:1 | 45.01% (run 007), aspect 1.6000, 2,872.24 x 1,795.20 um die | run 011, make utilization-report |
-| Routed utilization (cells, taps and macros) | at most 60% | 50.73% | run 011, make utilization-report |
-| Global-route overflow | 0 | 0 | run 011 global route log |
-| clk_core insertion delay, ss with derates | 4.0 ns | 2.413 ns to 3.326 ns | run 011, make insertion-report |
-| Clock trunks on met4 and met5 at double width | every segment | 2,891 segments off (58.7 mm on met1 to met3) | run 011, make trunk-report |
-| Transition violations against the grade limits | 0 | 21 at ss, 15 at tt, 14 at ff | run 011, make transition-report |
-| Scan shift through every chain | 8 chains | 8 of 8, 8,630 flops | run 011, make scan-sim |
-| Control outputs known after reset | all | 12 of 12 | run 011, make reset-sim |
-| Setup WNS, ss_100C_1v60 (func, shift) | not negative | -0.718 ns (copy-back write address into slice 0), +5.274 ns in shift | run 011 sign-off |
-| Hold WNS, every corner (func, shift) | not negative | +0.079 ns (func, ff), +0.0016 ns (shift, ff) | run 011 sign-off |
-| Register clock-pin slew at tt, clk_core port registers about the mean | 150 ps, 0.5 ns | clocks check passes | run 011 sign-off |
-| Slew at 1.0 ns and capacitance limits | 0 | slew 66 at ss, 15 at tt, 14 at ff; capacitance 0 | run 011 sign-off |
-| Antenna ratio | 0 nets over | 0 (10,542 diodes placed) | run 011 sign-off |
-| Static IR drop per rail, from the met5 strap ends | 1.5% (block share of 3%) | 0.42% (7.48 mV VDD, 7.21 mV VSS), estimate | run 011 sign-off |
-| Router markers, DRC, LVS | 0 | 0, DRC pass, LVS pass | run 011 sign-off |
-| Signal wire on met5 | none | 0 nets | run 011, make layers-report |
+| Mutants caught (all, control) | 85%, 70% | 96.7% (29 of 30, one survivor), 100% (20 of 20, one equivalent) | run 013 sign-off, mutants.csv |
+| Line and branch coverage | 90%, 90% | 99.66%, 99.12% | run 013 sign-off |
+| Synthesized cells | 34,000 planned, 68,000 ceiling | 33,965 | run 013 sign-off |
+| Starting utilization, aspect ratio | 45%, 1.6:1 | 45.01% (run 007), aspect 1.6000, 2,872.24 x 1,795.20 um die | run 013, make utilization-report |
+| Routed utilization (cells, taps and macros) | at most 60% | 50.76% | run 013, make utilization-report |
+| Global-route overflow | 0 | 0 | run 011 global route log (the stage did not run again in runs 012 and 013) |
+| clk_core insertion delay, ss with derates | 4.0 ns | 2.422 ns to 3.608 ns | run 013, make insertion-report |
+| Clock trunks on met4 and met5 at double width | every segment | 2,926 segments off (58.7 mm on met1 to met3) | run 013, make trunk-report |
+| Transition violations against the grade limits | 0 | 0 at ss, tt and ff | run 013, make transition-report |
+| Scan shift through every chain | 8 chains | 8 of 8, 8,630 flops | run 013, make scan-sim |
+| Control outputs known after reset | all | 12 of 12 | run 013, make reset-sim |
+| Setup WNS, ss_100C_1v60 (func, shift) | not negative | -0.124 ns (copy-back data into din0[31] of slice 3, one endpoint of 21,038), +5.276 ns in shift | run 013 sign-off |
+| Hold WNS, every corner (func, shift) | not negative | +0.072 ns (func and shift, ff) | run 013 sign-off |
+| Register clock-pin slew at tt, clk_core port registers about the mean | 150 ps, 0.5 ns | clocks check passes (122 ps) | run 013 sign-off |
+| Slew at 1.0 ns and capacitance limits | 0 | 0 at every corner | run 013 sign-off |
+| Antenna ratio | 0 nets over | 0 (10,497 diodes placed) | run 013 sign-off |
+| Static IR drop per rail, from the met5 strap ends | 1.5% (block share of 3%) | 0.42% (7.48 mV VDD, 7.21 mV VSS), estimate | run 013 sign-off |
+| Router markers, DRC, LVS | 0 | 0, DRC pass, LVS pass | run 013 sign-off |
+| Signal wire on met5 | none | 0 nets | run 013, make layers-report |
 
-The bench, mutant and coverage rows come from run 011's sign-off, which passed bench (16 of 16),
-coverage and mutants on the released RTL. Run 011's output gives no coverage percentages; run 010 read
-99.66% of lines and 99.12% of branches on the same RTL. Every SRAM path figure rests on the kit's typical-only macro
+The bench, mutant and coverage rows come from run 013's sign-off, which passed bench (16 of 16),
+coverage and mutants on the released RTL. Every SRAM path figure rests on the kit's typical-only macro
 model and is an estimate. The pictures are made by `make picture` (flow/picture.tcl, then
 flow/shrink_picture.py).
+
+## Release 1.3
+
+Release 1.3 is the commit that names it in this section, with its layout from commit 1657be0. Run 013
+continued the build of runs 011 and 012 in one checkout: the stages up to the detailed route have the
+same inputs as run 011's (unchanged since commit d91360b), so their content stamps matched and they did
+not run again, and everything from the extraction of the routed database on was built by one `make
+signoff` in 49 minutes (22 to GDS). The flow repeats itself from the same files
+(runs/011-third-pass.rst, runs/013-repair-rounds.rst: run 013's first two repair rounds repeated run
+012's exactly). No clean checkout of 1.3 was built; from the stage times of runs 011 and 013 it would
+take about 71 minutes to GDS and 100 in all. Against release 1.2 it repairs the routed database on
+sign-off's extraction in four rounds (specification section 11.6): slew splits, sizing and pin swaps,
+SRAM write-clock stages where a write port misses setup, hold, and a last round on the shift
+constraints; each round routes only what changed, and a stage of its own places the antenna diodes that
+the new wires need.
+
+`make signoff` printed, from `signoff run signoff/ris.toml -j 8`:
+
+    SIGNOFF FAIL ris (not signed off): 26 passed; failed: electrical, record; open: slack; not applicable: lock, frozen, rebuilt, levels, faults
+
+and from the own checks:
+
+    reset_x PASS  build/ris/1_synth.v: 12 control outputs known from release to 1720.000 ns (159 samples), 7 data outputs checked while qualified; compile 3 s, run 2 s
+    scan_shift PASS  build/ris/final.odb: 8 chains, 8630 flops, 1469 shift cycles at 50 ns; netlist 3 s, compile 14 s, run 61 s
+    trunk FAIL
+    transition PASS
+    insertion PASS
+    utilization PASS
+    layers PASS
+
+electrical failed only because its pending row had nothing left under it (0 slew, capacitance and
+fanout misses), and record because the figures differ from run 011's. The row was then removed and the
+record written again from run 013's build by `signoff run --record`.
+
+`make views`, `make integration-tables` and `make picture` then ran on the same build (views in
+build/views, GDS read-back PASS with 166 masters and 428,856 instances). In a separate checkout of
+commit aff7d9c (the new rows), `signoff run signoff/ris.toml --record -j 8` on run 013's build wrote
+runs/signoff.csv and printed:
+
+    SIGNOFF OPEN ris (not signed off): 27 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and, with the checkout at commit 53cc7fe (which holds that record), `signoff run signoff/ris.toml
+--release -j 8 --out build/signoff/release` on the same build printed:
+
+    SIGNOFF FAIL ris (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release bars let nothing stay open, so the open slack check fails there. 1.3 is handed off with
+one listed miss in sign-off and one failing own check (trunk).
+
+What is closed since 1.2: electrical (66, 15 and 14 slew misses at ss, tt and ff in run 011, none now),
+the own transition report, and 84 of the 85 setup endpoints. What is open, each with a row in
+signoff/pending: setup -0.124 ns at ss from datapath.copyback.tap_tag[5] to din0[31] of slice 3, the
+only miss of 21,038 endpoints; 2,926 trunk segments off met4 or below double width.
+
+To rebuild the release from a clean checkout:
+
+    make signoff              # grade, synthesis, layout to GDS, sign-off, own checks
+    make views                # hand-off views under build/views
+    make integration-tables   # tables of doc/integration.rst from the views and the sign-off run
+    make picture              # the three pictures under build/ris
+    signoff run signoff/ris.toml --release --out build/signoff/release
+
+The flow pins its thread counts (8, and 12 for the detailed route and the repair rounds), so a rebuild
+from the same files repeats run 013.
 
 ## Release 1.2
 
