@@ -86,18 +86,17 @@ flow/shrink_picture.py).
 
 ## Release 1.3
 
-Release 1.3 is the commit that names it in this section, with its layout from commit 1657be0. Run 013
-continued the build of runs 011 and 012 in one checkout: the stages up to the detailed route have the
-same inputs as run 011's (unchanged since commit d91360b), so their content stamps matched and they did
-not run again, and everything from the extraction of the routed database on was built by one `make
-signoff` in 49 minutes (22 to GDS). The flow repeats itself from the same files
-(runs/011-third-pass.rst, runs/013-repair-rounds.rst: run 013's first two repair rounds repeated run
-012's exactly). No clean checkout of 1.3 was built; from the stage times of runs 011 and 013 it would
-take about 71 minutes to GDS and 100 in all. Against release 1.2 it repairs the routed database on
-sign-off's extraction in four rounds (specification section 11.6): slew splits, sizing and pin swaps,
-SRAM write-clock stages where a write port misses setup, hold, and a last round on the shift
-constraints; each round routes only what changed, and a stage of its own places the antenna diodes that
-the new wires need.
+Release 1.3 is commit 2a2ac74, with its layout from commit 1657be0. Run 013 continued the build of runs
+011 and 012 in one checkout: the stages up to the detailed route have the same inputs as run 011's
+(unchanged since commit d91360b), so their content stamps matched and they did not run again, and
+everything from the extraction of the routed database on was built by one `make signoff` in 49 minutes
+(22 to GDS). The flow repeats itself from the same files (runs/011-third-pass.rst,
+runs/013-repair-rounds.rst: run 013's first two repair rounds repeated run 012's exactly). No clean
+checkout of 1.3 was built; from the stage times of runs 011 and 013 it would take about 71 minutes to
+GDS and 100 in all. Against release 1.2 it repairs the routed database on sign-off's extraction in four
+rounds (specification section 11.6): slew splits, sizing and pin swaps, SRAM write-clock stages where a
+write port misses setup, hold, and a last round on the shift constraints; each round routes only what
+changed, and a stage of its own places the antenna diodes that the new wires need.
 
 `make signoff` printed, from `signoff run signoff/ris.toml -j 8`:
 
