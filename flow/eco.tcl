@@ -45,9 +45,8 @@ puts "eco: parasitics read after [elapsed]"
 # The kit's SRAM view limits the transition at its address and write mask
 # pins to 0.04 ns, and the flow's copy of the view leaves the limit out.
 set sram_slew_limit 0.04
-set srams [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq $sram_cell ? $inst : [continue]}
-}]
+source flow/sram_ports.tcl
+set srams [sram_instances $block $sram_cell]
 proc sram_slew_misses {} {
   set misses {}
   foreach sram $::srams {
@@ -270,42 +269,71 @@ if {$eco_mode eq "func"} {
   # The clock tree stage brings every SRAM write clock (clk0) to within
   # 0.05 ns of the mean register arrival (flow/cts.tcl). Where a macro's
   # write port still misses setup here, on the copy-back address and data
-  # that cross the core, its clk0 leaf gets clkbuf_2 stages ahead of it,
-  # as in the tree stage, one at a time while the port's worst setup slack is
-  # under 0.02 ns and its worst hold slack, over both corners, is at least
-  # 0.05 ns; at most four. The hold repair below then mends the hold misses
-  # that the last stage makes. Pin slacks read in ns.
-  # The macro's read clock clk1 is left as it is, and the read data that
-  # clk0 launches from port 0 is not used.
-  proc write_port_pins {sram} {
-    set name [string map {\\ {}} [$sram getName]]
-    set pins {}
-    foreach iterm [$sram getITerms] {
-      set terminal [[$iterm getMTerm] getName]
-      if {[$iterm getNet] eq "NULL" || ![regexp {^(addr0|din0|wmask0)\[|^(csb0|web0)$} $terminal]} continue
-      lappend pins [get_pins $name/$terminal]
+  # that cross the core, its clk0 leaf gets clkbuf_2 stages ahead of it, as
+  # in the tree stage, at most four a round. The count comes from the port's
+  # figures at ss and ff, each read in a session of one corner on the
+  # extraction that this round reads (flow/port_slacks.tcl), since this
+  # session's fast corner reads the write clocks late (about 0.05 ns) and
+  # its new nets have only wire-load estimates: a stage's gain read +0.46 ns
+  # here in run 013 and +0.175 ns at sign-off. A stage adds 0.151 to
+  # 0.168 ns at ss and 0.059 to 0.067 ns at ff in run 013's sign-off path
+  # reports (derates included), so it is counted as 0.15 ns of setup and
+  # 0.067 ns of hold. The fewest stages that bring the port's worst setup
+  # slack to 0.02 ns are added, as long as every pin whose hold they would
+  # break can take the hold repair below without a setup miss. That repair
+  # reads these pins about 0.05 ns late, so it brings them to about
+  # 0.07 ns; the pin's setup slack at ss after the stages must cover three
+  # times that deficit with 0.02 ns to spare (a delay cell is about three
+  # times slower at ss than at ff). Pin slacks read in ns.
+  set stage_setup 0.15
+  set stage_hold  0.067
+  proc read_port_slacks {corner} {
+    set path $::build/reports/${::eco_spef}_write_ports_$corner.txt
+    set channel [open $path]
+    set slacks [dict create]
+    foreach line [split [string trim [read $channel]] \n] {
+      if {[llength $line] != 2} {
+        error "eco: unparsed line in $path: $line"
+      }
+      lassign $line pin slack
+      dict set slacks $pin [expr {$slack eq "none" ? 1.0 : $slack}]
     }
-    return $pins
+    close $channel
+    return $slacks
   }
-  proc worst_pin_slack {pins property} {
-    set worst 1.0
+  set port_setup [read_port_slacks slow]
+  set port_hold  [read_port_slacks fast]
+  proc stages_allowed {pins stages} {
+    set gain [expr {$stages * $::stage_setup}]
+    set cost [expr {$stages * $::stage_hold}]
     foreach pin $pins {
-      set slack [get_property $pin $property]
-      if {$slack ne "" && $slack < $worst} {
-        set worst $slack
+      set deficit [expr {$cost + 0.07 - [dict get $::port_hold $pin]}]
+      if {$deficit > 0 && [dict get $::port_setup $pin] + $gain - 3 * $deficit < 0.02} {
+        return 0
       }
     }
-    return $worst
+    return 1
   }
   set skew_stages 0
   foreach sram $srams {
     set clock_iterm [$sram findITerm clk0]
     set leaf [[[$clock_iterm getNet] getFirstOutput] getInst]
-    set pins [write_port_pins $sram]
-    for {set stage 1} {$stage <= 4} {incr stage} {
-      set setup [worst_pin_slack $pins slack_max]
-      set hold  [worst_pin_slack $pins slack_min]
-      if {$setup >= 0.02 || $hold < 0.05} break
+    set pins [lmap pin [write_port_pins $sram] {get_full_name $pin}]
+    foreach pin $pins {
+      if {![dict exists $port_setup $pin] || ![dict exists $port_hold $pin]} {
+        error "eco: no one-corner slack for $pin"
+      }
+    }
+    set setup [tcl::mathfunc::min 1.0 {*}[lmap pin $pins {dict get $port_setup $pin}]]
+    set hold  [tcl::mathfunc::min 1.0 {*}[lmap pin $pins {dict get $port_hold $pin}]]
+    set stages 0
+    if {$setup < 0.02} {
+      set stages [expr {min(4, int(ceil((0.02 - $setup) / $stage_setup)))}]
+      while {$stages > 0 && ![stages_allowed $pins $stages]} {
+        incr stages -1
+      }
+    }
+    for {set stage 1} {$stage <= $stages} {incr stage} {
       set input_net [[$leaf findITerm A] getNet]
       lassign [[$leaf findITerm A] getAvgXY] found x y
       insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [sta::find_net [$input_net getName]] \
@@ -313,9 +341,8 @@ if {$eco_mode eq "func"} {
         -buffer_name [$leaf getName]_eco${eco_round}_delay_$stage -net_name [$leaf getName]_eco${eco_round}_delay_$stage
       incr skew_stages
     }
-    puts [format "eco: %s write port setup %.4f ns, hold %.4f ns after %d stages" \
-      [$sram getName] [worst_pin_slack $pins slack_max] [worst_pin_slack $pins slack_min] \
-      [expr {$stage - 1}]]
+    puts [format "eco: %s write port setup %.4f ns at ss, hold %.4f ns at ff, %d stages" \
+      [$sram getName] $setup $hold $stages]
   }
   puts "eco: $skew_stages SRAM write-clock delay stages"
 }

@@ -100,22 +100,32 @@ $(eval $(call ris_stage,5_2_route,detail_route,5_1_global_route))
 # in three rounds and a fourth that repairs hold in shift mode, each on the
 # extraction of the round before. Each round is followed by its antenna
 # repair in a session of its own (flow/eco_antennas.tcl). Then the database
-# is filled. An extraction writes only its two SPEF files.
+# is filled. An extraction writes its two SPEF files and, from one session
+# a corner, the SRAM write-port slacks that size the round's write-clock
+# stages (flow/port_slacks.tcl); the two sessions run side by side.
 # $(call ris_extract,STAGE,SPEF PREFIX)
 define ris_extract
 $(RIS_BUILD)/$(2).stamp: $(RIS_BUILD)/$(1).odb $(RIS_ROOT)/flow/extract.tcl \
-                         $(RIS_ROOT)/flow/parasitics.tcl $(RIS_COMMON) FORCE
+                         $(RIS_ROOT)/flow/parasitics.tcl $(RIS_ROOT)/flow/port_slacks.tcl \
+                         $(RIS_ROOT)/flow/sram_ports.tcl $(RIS_COMMON) FORCE
 	$$(call write_stamp,$(2))
 
 $(RIS_BUILD)/$(2)_slow.spef: $(RIS_BUILD)/$(2).stamp
 	@mkdir -p $(RIS_BUILD)/logs $(RIS_BUILD)/reports
 	export RIS_EXTRACT_STAGE=$(1) && $(RIS_OPENROAD) -log $(RIS_BUILD)/logs/$(2).log flow/extract.tcl
+	export RIS_PORT_STAGE=$(1) RIS_PORT_SPEF=$(2) && \
+	  { ( export RIS_PORT_CORNER=slow && $(call ris_openroad,4) -log $(RIS_BUILD)/logs/$(2)_ports_slow.log flow/port_slacks.tcl ) & \
+	    slow=$$$$!; \
+	    ( export RIS_PORT_CORNER=fast && $(call ris_openroad,4) -log $(RIS_BUILD)/logs/$(2)_ports_fast.log flow/port_slacks.tcl ) & \
+	    fast=$$$$!; \
+	    wait $$$$slow; slow_status=$$$$?; wait $$$$fast; fast_status=$$$$?; \
+	    test $$$$slow_status -eq 0 -a $$$$fast_status -eq 0; }
 endef
 
 # $(call ris_eco,ROUND,DATABASE READ,SPEF PREFIX,DATABASE WRITTEN)
 define ris_eco
 $(RIS_BUILD)/$(4).stamp: $(RIS_BUILD)/$(2).odb $(RIS_BUILD)/$(3)_slow.spef \
-                         $(RIS_ROOT)/flow/eco.tcl $(RIS_COMMON) FORCE
+                         $(RIS_ROOT)/flow/eco.tcl $(RIS_ROOT)/flow/sram_ports.tcl $(RIS_COMMON) FORCE
 	$$(call write_stamp,$(4))
 
 $(RIS_BUILD)/$(4).odb: $(RIS_BUILD)/$(4).stamp
