@@ -771,8 +771,9 @@ Hold is repaired in each mode. The functional constraints carry no hold check fr
 so a stage after the clock tree reads the shift constraints alone and repairs hold there, and the
 following stage repairs functional setup and hold again on global-route parasitics.
 
-The routed database is then repaired in two rounds, each on the extraction of the database before it
-with sign-off's rules. A round splits every net whose transition exceeds 0.9 ns at either corner with
+The routed database is then repaired in four rounds, each on the extraction of the database before it
+with sign-off's rules: three in the functional mode and a last one that repairs only hold on the
+shift constraints. A round splits every net whose transition exceeds 0.9 ns at either corner with
 one buffer, beside a driving gate or half way from a driving buffer to its loads, and takes the antenna
 diodes off the net; it sizes cells and swaps pins for setup; it delays the write clocks of SRAMs whose
 write ports still miss setup (section 12); it repairs hold; and it routes again only the nets that
@@ -783,8 +784,11 @@ the earlier repairs are chosen on estimated wires, and the routed wires detour a
 where the write-port pins sit, which no estimate sees: in run 011, 66 pins missed the transition limit
 at ss, the worst on a net of 0.59 pF along the north macro row with 13 diodes. repair_design is not used
 on extracted parasitics, since it has no estimate for the nets that it makes and sized its buffers by
-wire-load models in the trials on run 011's database. The second round repairs what the first round's
-new nets, which it could only estimate, give once routed.
+wire-load models in the trials on run 011's database. Each later round repairs what the round before's
+new nets, which it could only estimate, give once routed. The figures that size the write-clock stages
+come from sessions of one corner on the same extraction, since a session with both corners loaded read
+the fast corner's SRAM write clocks about 0.05 ns late (slice 3's clk0 at 1.5001 ns against 1.4507 ns
+alone, and at sign-off, on run 013's final database).
 
 12 Clock tree
 =============
@@ -858,10 +862,13 @@ their data in run 010, where 130 write-port endpoints missed setup at ss by up t
 review finding T4). The read clock (clk1) stays at its clkbuf_8 alone, since the read data leaves the
 macro after the falling edge of clk1 and its register has half a period.
 
-The routed repair (section 11.6) gives a write clock up to four further clkbuf_2 stages, one at a time,
-while its port's worst setup slack on the extracted parasitics is under 0.02 ns and its worst hold
-slack at either corner is at least 0.05 ns; the hold repair that follows mends what the last stage
-costs. The ports that take them are those fed across the core by the copy-back address and data, whose
+The routed repair (section 11.6) gives a write clock up to four further clkbuf_2 stages a round: the
+fewest that bring its port's worst setup slack at ss to 0.02 ns, counting 0.15 ns of setup and
+0.067 ns of hold for each stage (a stage took 0.151 to 0.168 ns at ss and 0.059 to 0.067 ns at ff in
+run 013's sign-off path reports, derates included), on the port's slacks from sessions of one corner.
+The stages are fewer where a pin whose hold they break could not take the hold repair that follows:
+that pin's setup slack at ss after the stages must cover three times its hold deficit (against the
+0.07 ns that the repair brings it to) with 0.02 ns to spare. The ports that take them are those fed across the core by the copy-back address and data, whose
 paths from the east edge reach the west macros through about 5 mm of wire.
 
 The following table gives the insertion delay at the slow corner on placement parasitics, with the
