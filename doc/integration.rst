@@ -39,14 +39,14 @@ edge beside their chains. The APB pins lie between x = 1,614.8 um and 1,791.5 um
 The abstract obstructs every layer from li1 to met5 over the whole outline: the top routes nothing
 over the block and must route around it. The block routes every net, clock trunks included, on met1
 to met4 and carries its power straps on met5, so no layer has free tracks that the top could use
-without coupling to the block's nets. Run 013 has no signal wire on met5 (make layers-report).
+without coupling to the block's nets. Run 014 has no signal wire on met5 (make layers-report).
 
 3 Clocks
 ========
 
 The Damavand-RIS Specification holds the clk_core insertion delay to every flip-flop and macro clock
-pin within 4.0 ns at ss_100C_1v60 with derates, and the routed layout of run 013 meets it (2.422 ns to
-3.608 ns, make insertion-report). The clock arrival at the block's registers on that layout is given
+pin within 4.0 ns at ss_100C_1v60 with derates, and the routed layout of run 014 meets it (2.422 ns to
+3.975 ns, make insertion-report). The clock arrival at the block's registers on that layout is given
 below, from the sign-off timing of that run with the inputs driven by sky130_fd_sc_hd__buf_2. Each figure is midway
 between the early and late arrival of a register, and the mean is taken over every register of the
 clock.
@@ -56,7 +56,7 @@ clock.
 =============  ========  ==================  =========  ================
 Corner         Clock     Range (ns)          Mean (ns)  Port registers
 =============  ========  ==================  =========  ================
-ss_100C_1v60   clk_core  2.482 to 3.466          2.998  2.590 to 3.262
+ss_100C_1v60   clk_core  2.482 to 3.467          2.998  2.590 to 3.262
 ss_100C_1v60   pclk      0.847 to 0.872          0.862  0.848 to 0.872
 tt_025C_1v80   clk_core  1.439 to 1.976          1.716  1.500 to 1.876
 tt_025C_1v80   pclk      0.472 to 0.488          0.482  0.473 to 0.488
@@ -86,7 +86,7 @@ top, from the pin to the capture register with its setup time, may take up to th
 minimum of 0.0 ns leaves the capture register's hold time to the top. Sign-off counts these delays from one register of
 each clock that lies nearest the mean, at its late arrival for setup and its early arrival for hold.
 The SDC views carry them as plain numbers, with that arrival added to each input delay and taken from
-each output delay. The arrivals of run 013, as the func SDC views write them, are given below.
+each output delay. The arrivals of run 014, as the func SDC views write them, are given below.
 
 .. table arrivals
 
@@ -118,7 +118,7 @@ The block takes 1.5% per rail (27 mV at 1.80 V) from the feed points to its cell
 controller top must hold its own drop, from its supply to the feed points at both ends of every met5
 strap, within the other 1.5%. The block's analysis assumes 5 mW per SRAM macro, 50 mW for the ten,
 and the logic power from the switching activity of the sustained workload run. On the routed layout of
-run 013 the block's drop is 7.48 mV (0.42%) on VDD and 7.21 mV (0.40%) on VSS at the typical corner,
+run 014 the block's drop is 7.48 mV (0.42%) on VDD and 7.21 mV (0.40%) on VSS at the typical corner,
 which rests on the assumed macro power and is an estimate.
 
 6 Resets
@@ -156,7 +156,7 @@ Chain  Clock     Flip-flops  Pins (north edge, x)
 7      pclk      139         beside the APB pins
 =====  ========  ==========  ====================================
 
-The counts are those that make scan-sim traced and shifted on run 010 (8,630 flip-flops); on run 013 it
+The counts are those that make scan-sim traced and shifted on run 010 (8,630 flip-flops); on run 014 it
 shifted the same 8,630 flip-flops in 8 chains, and the counts per chain were not read again. In shift mode the tester holds test_mode and
 scan_en at 1 and clocks both clk_core and pclk at 20 MHz, with a budget of 20.0 ns on scan_in and
 scan_out counted from the chain's own clock. test_mode makes each reset synchronizer pass its raw
@@ -362,8 +362,8 @@ integration_tables.rst              the tables of sections 3, 4, 13.1 and 13.2 (
 ==================================  ======================================================================
 
 The GDS read-back fails unless the top cell is damavand_ris alone, every master placed in the DEF is a
-cell of the GDS with shapes, and each is placed as often as in the DEF. For run 013 it found 166
-masters and 428,856 instances, among them the ten SRAM macros with 4,083,009 shapes each.
+cell of the GDS with shapes, and each is placed as often as in the DEF. For run 014 it found 166
+masters and 428,930 instances, among them the ten SRAM macros with 4,083,009 shapes each.
 
 The SPEF of each corner is extracted with the kit's OpenRCX rules for that corner: maximum at
 ss_100C_1v60, nominal at tt_025C_1v80 and minimum at ff_n40C_1v95, the same rules that sign-off uses.
@@ -381,24 +381,24 @@ the table below sets the setup and hold slacks through four ports beside the sig
 =============  ==============  =====  ========  ========  ==========
 Corner         Port            Check  View      Sign-off  Difference
 =============  ==============  =====  ========  ========  ==========
-ss_100C_1v60   fe_wdata[122]   setup    4.1886    4.1883     +0.0003
-ss_100C_1v60   fe_wdata[122]   hold     1.4259    1.4255     +0.0004
-ss_100C_1v60   sch_cmd[21]     setup    6.0394    6.0397     -0.0003
-ss_100C_1v60   sch_cmd[21]     hold     1.0501    1.0505     -0.0004
+ss_100C_1v60   fe_wdata[122]   setup    4.1889    4.1889     +0.0000
+ss_100C_1v60   fe_wdata[122]   hold     1.4254    1.4254     +0.0000
+ss_100C_1v60   sch_cmd[21]     setup    6.0394    6.0394     +0.0000
+ss_100C_1v60   sch_cmd[21]     hold     1.0501    1.0501     +0.0000
 ss_100C_1v60   apb_paddr[10]   setup   20.5770   20.5770     +0.0000
 ss_100C_1v60   apb_paddr[10]   hold     1.3276    1.3275     +0.0001
 ss_100C_1v60   apb_prdata[27]  setup   21.4684   21.4684     +0.0000
 ss_100C_1v60   apb_prdata[27]  hold     1.0593    1.0594     -0.0001
-tt_025C_1v80   fe_wdata[122]   setup    5.5148    5.5147     +0.0001
-tt_025C_1v80   fe_wdata[122]   hold     0.8444    0.8446     -0.0002
+tt_025C_1v80   fe_wdata[122]   setup    5.5149    5.5148     +0.0001
+tt_025C_1v80   fe_wdata[122]   hold     0.8443    0.8444     -0.0001
 tt_025C_1v80   sch_cmd[21]     setup    6.8599    6.8600     -0.0001
 tt_025C_1v80   sch_cmd[21]     hold     0.5310    0.5308     +0.0002
 tt_025C_1v80   apb_paddr[10]   setup   21.7710   21.7710     +0.0000
 tt_025C_1v80   apb_paddr[10]   hold     0.6605    0.6605     +0.0000
 tt_025C_1v80   apb_prdata[27]  setup   22.1672   22.1672     +0.0000
 tt_025C_1v80   apb_prdata[27]  hold     0.5125    0.5125     +0.0000
-ff_n40C_1v95   fe_wdata[122]   setup    6.0061    6.0061     +0.0000
-ff_n40C_1v95   fe_wdata[122]   hold     0.5016    0.5016     +0.0000
+ff_n40C_1v95   fe_wdata[122]   setup    6.0062    6.0062     +0.0000
+ff_n40C_1v95   fe_wdata[122]   hold     0.5016    0.5015     +0.0001
 ff_n40C_1v95   sch_cmd[21]     setup    7.1576    7.1576     +0.0000
 ff_n40C_1v95   sch_cmd[21]     hold     0.3231    0.3232     -0.0001
 ff_n40C_1v95   apb_paddr[10]   setup   22.1364   22.1364     +0.0000
@@ -429,7 +429,7 @@ must not derate the block's instance again.
 
 The tables below set the main arcs of each model beside the same paths in the sign-off timing of the
 same database, as flow/integration_tables.py writes them (make integration-tables). The tables of
-sections 3, 4, 13.1 and 13.2 are written by that script, here from run 013's database and sign-off
+sections 3, 4, 13.1 and 13.2 are written by that script, here from run 014's database and sign-off
 run. A sign-off setup
 figure is the arc that its slack implies, which is the period less the setup uncertainty, the external
 delay, the late reference arrival of section 4 and the slack. A clock-to-output figure is the period
@@ -444,12 +444,12 @@ The figures at ss_100C_1v60 are given below (ns).
 =======================================  ======  ========  ==========
 Path                                     Model   Sign-off  Difference
 =======================================  ======  ========  ==========
-front-end input setup (fe_wdata[122])    -0.192    -0.454      +0.262
-scheduler clock-to-output (sch_cmd[21])   4.424     4.792      -0.368
+front-end input setup (fe_wdata[122])    -0.193    -0.455      +0.262
+scheduler clock-to-output (sch_cmd[21])   4.424     4.793      -0.369
 APB input setup (apb_paddr[10])           1.318     1.300      +0.018
 APB clock-to-output (apb_prdata[27])      2.146     2.255      -0.109
 clk_core to port registers, earliest      1.961     2.590      -0.629
-clk_core to port registers, latest        3.492     3.262      +0.231
+clk_core to port registers, latest        3.844     3.262      +0.582
 =======================================  ======  ========  ==========
 
 The figures at tt_025C_1v80 are given below (ns).
@@ -457,12 +457,12 @@ The figures at tt_025C_1v80 are given below (ns).
 =======================================  ======  ========  ==========
 Path                                     Model   Sign-off  Difference
 =======================================  ======  ========  ==========
-front-end input setup (fe_wdata[122])    -0.238    -0.384      +0.145
+front-end input setup (fe_wdata[122])    -0.239    -0.384      +0.145
 scheduler clock-to-output (sch_cmd[21])   2.379     2.575      -0.196
 APB input setup (apb_paddr[10])           0.537     0.523      +0.014
 APB clock-to-output (apb_prdata[27])      1.082     1.139      -0.057
 clk_core to port registers, earliest      1.171     1.500      -0.328
-clk_core to port registers, latest        1.961     1.876      +0.085
+clk_core to port registers, latest        2.132     1.876      +0.255
 =======================================  ======  ========  ==========
 
 The figures at ff_n40C_1v95 are given below (ns).
@@ -475,7 +475,7 @@ scheduler clock-to-output (sch_cmd[21])   1.556     1.684      -0.129
 APB input setup (apb_paddr[10])           0.327     0.317      +0.010
 APB clock-to-output (apb_prdata[27])      0.713     0.749      -0.036
 clk_core to port registers, earliest      0.798     1.017      -0.219
-clk_core to port registers, latest        1.319     1.255      +0.065
+clk_core to port registers, latest        1.432     1.255      +0.177
 =======================================  ======  ========  ==========
 
 .. end models
@@ -501,5 +501,5 @@ The following figures in these notes and in the views rest on assumptions and ar
   Sign-off and the timing models take it at its typical delays with the derates of the constraints
   (1.15 late and 0.90 early at ss_100C_1v60).
 * The IR drop of section 5, which assumes 5 mW for each SRAM macro.
-* The clock arrivals and arcs of sections 3, 4 and 13, which are those of run 013's database, the
+* The clock arrivals and arcs of sections 3, 4 and 13, which are those of run 014's database, the
   released one.

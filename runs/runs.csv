@@ -12,3 +12,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 011-third-pass,2026-12-24,GDS and whole sign-off,-0.718,-14.210,0.079,0,"0 router markers; 0 DRC; LVS clean",658947,"release run of 1.2 from a clean checkout of d91360b; SRAM write clocks delayed, read-data registers beside macros, all routing on met1-met4, diodes only between two repair rounds; flow final timing equals sign-off at ss and within 5 ps at ff; SIGNOFF FAIL (slack, electrical open)"
 012-routed-repair,2026-12-24,GDS and whole sign-off,-0.299,-0.299,-0.002,0,"0 router markers; 0 DRC; LVS clean",660326,"run 011's build continued at 5ca86e4 (stages to detailed route not rerun); routed repair in two rounds on sign-off's extraction; scripted antenna diodes; 0 slew misses; shift hold -1.7 ps at ff; SIGNOFF FAIL (slack open)"
 013-repair-rounds,2026-12-24,GDS and whole sign-off,-0.124,-0.124,0.072,0,"0 router markers; 0 DRC; LVS clean",660382,"release run of 1.3: run 011's build continued at 1657be0; three functional repair rounds and one in shift mode; one setup endpoint open; flow final timing equals sign-off at ss and ff; SIGNOFF FAIL (slack open)"
+014-port-slacks,2026-12-24,GDS and whole sign-off,0.000,0.000,0.045,0,"0 router markers; 0 DRC; LVS clean",661250,"release run of 1.4: run 013's build continued at bf4023a; write-clock stages sized from one-corner port slacks; SIGNOFF PASS (signoff run --record)"
