@@ -15,7 +15,7 @@ integration notes are in doc/integration.rst.
 
 ![Routed design](doc/layout_routed.png)
 
-The picture shows the routed design of run 013, the database of release 1.3: the north macro row with
+The picture shows the routed design of run 014, the database of release 1.4: the north macro row with
 write-data slices 0 to 3 and the queue macro, the south row with slices 4 to 8, and the logic in the
 central band. doc/clock_tree.png shows the clock nets of the same database over its placement (trunk
 nets in yellow, group and leaf nets in blue, macros in white outline), and doc/congestion.png its
@@ -40,18 +40,18 @@ endpoints from recovery.seq_rank to recovery.timer, through 24 gates and two buf
 is now abandoned one cycle after the state table takes the fault, and steps 2 and 3 see a change of
 pwr_good one cycle later (specification sections 4.3 and 6.1). The bench, coverage and mutant checks
 pass on the changed RTL with the same uncovered branches and the same surviving mutant as before, and
-runs 010 to 013 were built from it.
+runs 010 to 014 were built from it.
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
 | die | 2,872.24 um | 1,795.20 um | 5,156,245 um2 |
 | core | 2,852.00 um | 1,773.44 um | 5,057,851 um2 |
 
-Release 1.3 is not signed off. Its release run (run 013, runs/013-repair-rounds.rst) ends in SIGNOFF
-FAIL with one check open, slack, on a single setup endpoint (-0.124 ns at ss), and one of the project's
-own checks (trunk) fails. Electrical, antenna, routing, DRC, LVS and the clock checks pass, and no
-signal net has wire on met5. Every miss stands in signoff/pending with its figure. The table below gives
-each target of the specification against its measured result.
+Release 1.4 is signed off: on run 014's build (runs/014-port-slacks.rst), `signoff run --record`
+printed SIGNOFF PASS ris with 28 checks passed, and the release run with the release bars SIGNOFF
+PASS ris with 29. Setup is met at ss with 0.24 ps to spare. One of the project's own checks (trunk) fails: the
+clock trunks are not pre-routed on met4 and met5. Every open item stands in signoff/pending with its
+figure. The table below gives each target of the specification against its measured result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,30 +59,91 @@ each target of the specification against its measured result.
 | Egress burst rate | 100% | 100.00% | bench run workload |
 | Idle-queue write latency | at most 6 cycles | 5 cycles | bench run latency |
 | Copy-back share of egress slots | at most 25% | 25.00% | bench run copyback |
-| Mutants caught (all, control) | 85%, 70% | 96.7% (29 of 30, one survivor), 100% (20 of 20, one equivalent) | run 013 sign-off, mutants.csv |
-| Line and branch coverage | 90%, 90% | 99.66%, 99.12% | run 013 sign-off |
-| Synthesized cells | 34,000 planned, 68,000 ceiling | 33,965 | run 013 sign-off |
-| Starting utilization, aspect ratio | 45%, 1.6:1 | 45.01% (run 007), aspect 1.6000, 2,872.24 x 1,795.20 um die | run 013, make utilization-report |
-| Routed utilization (cells, taps and macros) | at most 60% | 50.76% | run 013, make utilization-report |
-| Global-route overflow | 0 | 0 | run 011 global route log (the stage did not run again in runs 012 and 013) |
-| clk_core insertion delay, ss with derates | 4.0 ns | 2.422 ns to 3.608 ns | run 013, make insertion-report |
-| Clock trunks on met4 and met5 at double width | every segment | 2,926 segments off (58.7 mm on met1 to met3) | run 013, make trunk-report |
-| Transition violations against the grade limits | 0 | 0 at ss, tt and ff | run 013, make transition-report |
-| Scan shift through every chain | 8 chains | 8 of 8, 8,630 flops | run 013, make scan-sim |
-| Control outputs known after reset | all | 12 of 12 | run 013, make reset-sim |
-| Setup WNS, ss_100C_1v60 (func, shift) | not negative | -0.124 ns (copy-back data into din0[31] of slice 3, one endpoint of 21,038), +5.276 ns in shift | run 013 sign-off |
-| Hold WNS, every corner (func, shift) | not negative | +0.072 ns (func and shift, ff) | run 013 sign-off |
-| Register clock-pin slew at tt, clk_core port registers about the mean | 150 ps, 0.5 ns | clocks check passes (122 ps) | run 013 sign-off |
-| Slew at 1.0 ns and capacitance limits | 0 | 0 at every corner | run 013 sign-off |
-| Antenna ratio | 0 nets over | 0 (10,497 diodes placed) | run 013 sign-off |
-| Static IR drop per rail, from the met5 strap ends | 1.5% (block share of 3%) | 0.42% (7.48 mV VDD, 7.21 mV VSS), estimate | run 013 sign-off |
-| Router markers, DRC, LVS | 0 | 0, DRC pass, LVS pass | run 013 sign-off |
-| Signal wire on met5 | none | 0 nets | run 013, make layers-report |
+| Mutants caught (all, control) | 85%, 70% | 96.7% (29 of 30, one survivor), 100% (20 of 20, one equivalent) | run 014 sign-off, mutants.csv |
+| Line and branch coverage | 90%, 90% | 99.66%, 99.12% | run 014 sign-off |
+| Synthesized cells | 34,000 planned, 68,000 ceiling | 33,965 | run 014 sign-off |
+| Starting utilization, aspect ratio | 45%, 1.6:1 | 45.01% (run 007), aspect 1.6000, 2,872.24 x 1,795.20 um die | run 014, make utilization-report |
+| Routed utilization (cells, taps and macros) | at most 60% | 50.78% | run 014, make utilization-report |
+| Global-route overflow | 0 | 0 | run 011 global route log (the stage did not run again in runs 012 to 014) |
+| clk_core insertion delay, ss with derates | 4.0 ns | 2.422 ns to 3.975 ns | run 014, make insertion-report |
+| Clock trunks on met4 and met5 at double width | every segment | 2,948 segments off (58.8 mm on met1 to met3) | run 014, make trunk-report |
+| Transition violations against the grade limits | 0 | 0 at ss, tt and ff | run 014, make transition-report |
+| Scan shift through every chain | 8 chains | 8 of 8, 8,630 flops | run 014, make scan-sim |
+| Control outputs known after reset | all | 12 of 12 | run 014, make reset-sim |
+| Setup WNS, ss_100C_1v60 (func, shift) | not negative | +0.00024 ns (ingress command_port[4] to a burst-skid clock-gate enable), +5.275 ns in shift | run 014 sign-off |
+| Hold WNS, every corner (func, shift) | not negative | +0.045 ns (func and shift, ff) | run 014 sign-off |
+| Register clock-pin slew at tt, clk_core port registers about the mean | 150 ps, 0.5 ns | clocks check passes (122 ps, 0.408 ns at ss) | run 014 sign-off |
+| Slew at 1.0 ns and capacitance limits | 0 | 0 at every corner | run 014 sign-off |
+| Antenna ratio | 0 nets over | 0 (10,498 diodes placed) | run 014 sign-off |
+| Static IR drop per rail, from the met5 strap ends | 1.5% (block share of 3%) | 0.42% (7.48 mV VDD, 7.21 mV VSS), estimate | run 014 sign-off |
+| Router markers, DRC, LVS | 0 | 0, DRC pass, LVS pass | run 014 sign-off |
+| Signal wire on met5 | none | 0 nets | run 014, make layers-report |
 
-The bench, mutant and coverage rows come from run 013's sign-off, which passed bench (16 of 16),
+The bench, mutant and coverage rows come from run 014's sign-off, which passed bench (16 of 16),
 coverage and mutants on the released RTL. Every SRAM path figure rests on the kit's typical-only macro
 model and is an estimate. The pictures are made by `make picture` (flow/picture.tcl, then
 flow/shrink_picture.py).
+
+## Release 1.4
+
+Release 1.4 is the commit that adds this section, with its layout from commit bf4023a (run 014,
+runs/014-port-slacks.rst). Run 014 continued the build of runs 011 to 013 in one checkout: the
+stages up to the detailed route have the same inputs as run 011's (unchanged since commit d91360b),
+so their content stamps matched and they did not run again, and everything from the extraction of
+the routed database on was built by one `make gds` in 31 minutes. No clean checkout of 1.4 was built;
+from the stage times of runs 011 and 014 it would take about 80 minutes to GDS and about 110 with
+sign-off and the own checks.
+
+Against release 1.3, each extraction of the routed repair also writes the SRAM write-port slacks at ss
+and at ff from a session of one corner (flow/port_slacks.tcl), and each round sizes its write-clock
+stages from them at the measured gain of a stage (specification sections 11.6 and 12). With both
+corners in one session the timer read the fast corner's SRAM write clocks about 0.05 ns late, so the
+repair had stopped a stage on the one port that missed setup in run 013.
+
+On run 014's build, `signoff run signoff/ris.toml --only slack -j 8` failed only on the pending row
+ris:slack, which then went (commit 36671d0). In a separate checkout of that commit,
+`signoff run signoff/ris.toml --record -j 8 --out build/signoff/ris` wrote runs/signoff.csv and
+printed:
+
+    SIGNOFF PASS ris: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The own checks ran as make targets on the same build (not within one `make signoff`):
+
+    reset_x PASS  build/ris/1_synth.v: 12 control outputs known from release to 1720.000 ns (159 samples), 7 data outputs checked while qualified; compile 3 s, run 2 s
+    scan_shift PASS  build/ris/final.odb: 8 chains, 8630 flops, 1469 shift cycles at 50 ns; netlist 4 s, compile 17 s, run 59 s
+    trunk FAIL
+    transition PASS
+    insertion PASS
+    utilization PASS
+    layers PASS
+
+With the checkout at commit f2850f9 (which holds that record), `signoff run signoff/ris.toml --release
+-j 8 --out build/signoff/release` on the same build printed:
+
+    SIGNOFF PASS ris: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Later commits changed only documents and the figures in the text of two pending rows.
+
+`make views`, `make picture` and `make integration-tables` ran on the same build (views in
+build/views, GDS read-back PASS with 166 masters and 428,930 instances); doc/integration.rst and the
+three pictures under doc/ come from it.
+
+What is closed since 1.3: slack (setup -0.124 ns at ss on one endpoint in run 013, +0.00024 ns now).
+What is open, each with a row in signoff/pending: 2,948 trunk segments off met4 or below double width
+(the own trunk report fails), the surviving ingress reset mutant, and the diodes-only antenna repair.
+clk_core insertion is 3.975 ns at most, within the 4.0 ns limit and over the 3.8 ns aim, from the
+write-clock stages.
+
+To rebuild the release from a clean checkout:
+
+    make signoff              # grade, synthesis, layout to GDS, sign-off, own checks
+    make views                # hand-off views under build/views
+    make integration-tables   # tables of doc/integration.rst from the views and the sign-off run
+    make picture              # the three pictures under build/ris
+    signoff run signoff/ris.toml --release --out build/signoff/release
+
+The flow pins its thread counts (8, and 12 for the detailed route and the repair rounds; 4 for each
+one-corner port-slack session), so a rebuild from the same files repeats run 014.
 
 ## Release 1.3
 
@@ -329,7 +390,7 @@ design to the floorplan and scan targets. Other targets:
 | make place | scan swap, global placement, chain stitching, repair, detailed placement |
 | make cts | clock gate clones, clock trees, setup and hold repair, hold repair in shift mode |
 | make route | global route and repair, detailed route with the trunk rule, antenna repair on the routed wires |
-| make eco | two rounds of repair of the routed database, each on the extraction of the database before it: slew splits, sizing, SRAM write-clock delay, hold, and a route of the changed nets (build/ris/5_3_eco.odb, 5_4_eco.odb) |
+| make eco | four rounds of repair of the routed database, each on the extraction of the database before it and its one-corner SRAM write-port slacks: slew splits, sizing, SRAM write-clock delay, hold, a last round of shift-mode hold, and a route of the changed nets with antenna diodes (build/ris/5_3_eco.odb to 5_6_antennas.odb) |
 | make gds | filler, build/ris/final.odb, final.def, final.v and final.gds |
 | make signoff | everything to GDS, then `signoff run signoff/ris.toml` and the project's own checks below |
 | make views | hand-off views under build/views: GDS read back in KLayout, LEF abstract, derated Liberty and SPEF for each corner, netlist, SDC of each mode and corner, port slacks under the SDC views, grade script, trunk report |
