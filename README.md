@@ -86,7 +86,7 @@ flow/shrink_picture.py).
 
 ## Release 1.4
 
-Release 1.4 is the commit that adds this section, with its layout from commit bf4023a (run 014,
+Release 1.4 is commit 3ac0988, with its layout from commit bf4023a (run 014,
 runs/014-port-slacks.rst). Run 014 continued the build of runs 011 to 013 in one checkout: the
 stages up to the detailed route have the same inputs as run 011's (unchanged since commit d91360b),
 so their content stamps matched and they did not run again, and everything from the extraction of
