@@ -340,7 +340,9 @@ proc port_driven_registers {block pattern} {
       }
     }
   }
-  return [lsort -unique $registers]
+  # By name: the handles are addresses, which differ from one session to the
+  # next, and the order names the delay buffers that follow.
+  return [lmap name [lsort -unique [lmap inst $registers {$inst getName}]] {$block findInst $name}]
 }
 
 proc late_arrival {pin} {

@@ -464,10 +464,9 @@ puts "eco: global route after [elapsed]"
 # Nets that kept their wires are read as routed, and the router's first
 # iterations route only the others.
 set_routing_layers -signal met1-met4 -clock met1-met4
-detailed_route \
-  -output_drc $build/reports/${eco_out}_drc.rpt \
-  -verbose 1
-puts "eco: detailed route after [elapsed]"
+source flow/eco_route.tcl
+set redone [eco_detailed_route $block $build/reports/${eco_out}_drc.rpt]
+puts "eco: detailed route after [elapsed], [llength $redone] kept wires routed again"
 
 # Antennas
 # The new wires are checked and repaired in the next stage

@@ -21,6 +21,7 @@ load_stage $stage_in.odb
 set block [ord::get_db_block]
 
 set_routing_layers -signal met1-met4 -clock met1-met4
+source flow/eco_route.tcl
 
 # A detailed route of a routed database that was read back drops the met4
 # segment between the clk_core pin and its via stack. The wires of both
@@ -95,9 +96,8 @@ while {[check_antennas -report_file $build/reports/${stage_out}_$round.rpt] > 0 
   global_connect
   puts "antenna round $round: [llength $new_diodes] diodes"
   clear_port_clock_wires $block
-  detailed_route \
-    -output_drc $build/reports/${stage_out}_drc_$round.rpt \
-    -verbose 1
+  set redone [eco_detailed_route $block $build/reports/${stage_out}_drc_$round.rpt]
+  puts "antenna round $round: [llength $redone] kept wires routed again"
 }
 set violations [check_antennas -report_file $build/reports/$stage_out.rpt]
 puts "antenna repair after the routed repair: $round rounds, $diodes diodes, $violations nets over the ratio"

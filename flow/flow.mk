@@ -100,7 +100,10 @@ $(eval $(call ris_stage,5_2_route,detail_route,5_1_global_route))
 # in three rounds and a fourth that repairs hold in shift mode, each on the
 # extraction of the round before. Each round is followed by its antenna
 # repair in a session of its own (flow/eco_antennas.tcl). Then the database
-# is filled. An extraction writes its two SPEF files and, from one session
+# is filled. The detailed route of a round or an antenna stage runs again
+# where the router stops on a net whose wire was kept (flow/eco_route.tcl);
+# it names such nets only on its standard output, which goes to a file beside
+# the stage's log. An extraction writes its two SPEF files and, from one session
 # a corner, the SRAM write-port slacks that size the round's write-clock
 # stages (flow/port_slacks.tcl); the two sessions run side by side.
 # $(call ris_extract,STAGE,SPEF PREFIX)
@@ -125,22 +128,28 @@ endef
 # $(call ris_eco,ROUND,DATABASE READ,SPEF PREFIX,DATABASE WRITTEN)
 define ris_eco
 $(RIS_BUILD)/$(4).stamp: $(RIS_BUILD)/$(2).odb $(RIS_BUILD)/$(3)_slow.spef \
-                         $(RIS_ROOT)/flow/eco.tcl $(RIS_ROOT)/flow/sram_ports.tcl $(RIS_COMMON) FORCE
+                         $(RIS_ROOT)/flow/eco.tcl $(RIS_ROOT)/flow/eco_route.tcl \
+                         $(RIS_ROOT)/flow/sram_ports.tcl $(RIS_COMMON) FORCE
 	$$(call write_stamp,$(4))
 
 $(RIS_BUILD)/$(4).odb: $(RIS_BUILD)/$(4).stamp
 	@mkdir -p $(RIS_BUILD)/logs $(RIS_BUILD)/reports
-	export RIS_ECO_ROUND=$(1) && $(call ris_openroad,$(RIS_THREADS_5_2_route)) -log $(RIS_BUILD)/logs/$(4).log flow/eco.tcl
+	export RIS_ECO_ROUND=$(1) RIS_STDOUT=$(RIS_BUILD)/logs/$(4).stdout && \
+	  $(call ris_openroad,$(RIS_THREADS_5_2_route)) -log $(RIS_BUILD)/logs/$(4).log flow/eco.tcl \
+	  > $(RIS_BUILD)/logs/$(4).stdout || { tail -20 $(RIS_BUILD)/logs/$(4).stdout; exit 1; }
 endef
 
 # $(call ris_antennas,STAGE): antenna repair of a round's database
 define ris_antennas
-$(RIS_BUILD)/$(1)_antennas.stamp: $(RIS_BUILD)/$(1)_eco.odb $(RIS_ROOT)/flow/eco_antennas.tcl $(RIS_COMMON) FORCE
+$(RIS_BUILD)/$(1)_antennas.stamp: $(RIS_BUILD)/$(1)_eco.odb $(RIS_ROOT)/flow/eco_antennas.tcl \
+                                  $(RIS_ROOT)/flow/eco_route.tcl $(RIS_COMMON) FORCE
 	$$(call write_stamp,$(1)_antennas)
 
 $(RIS_BUILD)/$(1)_antennas.odb: $(RIS_BUILD)/$(1)_antennas.stamp
 	@mkdir -p $(RIS_BUILD)/logs $(RIS_BUILD)/reports
-	export RIS_ANTENNA_STAGE=$(1) && $(call ris_openroad,$(RIS_THREADS_5_2_route)) -log $(RIS_BUILD)/logs/$(1)_antennas.log flow/eco_antennas.tcl
+	export RIS_ANTENNA_STAGE=$(1) RIS_STDOUT=$(RIS_BUILD)/logs/$(1)_antennas.stdout && \
+	  $(call ris_openroad,$(RIS_THREADS_5_2_route)) -log $(RIS_BUILD)/logs/$(1)_antennas.log flow/eco_antennas.tcl \
+	  > $(RIS_BUILD)/logs/$(1)_antennas.stdout || { tail -20 $(RIS_BUILD)/logs/$(1)_antennas.stdout; exit 1; }
 endef
 
 $(eval $(call ris_extract,5_2_route,5_2_extract))
