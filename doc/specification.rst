@@ -790,6 +790,13 @@ come from sessions of one corner on the same extraction, since a session with bo
 the fast corner's SRAM write clocks about 0.05 ns late (slice 3's clk0 at 1.5001 ns against 1.4507 ns
 alone, and at sign-off, on run 013's final database).
 
+The router can stop on a net whose wire the round kept: with no access point on one of its pins
+(DRT-1231), or with a connectivity error after the route where it lost the via from a short segment
+of a trunk wire to a buffer's input (DRT-0206). Both stopped the clean build of commit 3bca546 in the
+first round and its antenna stage. The wire of each net that the router names is then destroyed and
+the route runs again, at most three times (flow/eco_route.tcl), so that the net is routed from its
+global-route guides like the nets that the round changed.
+
 12 Clock tree
 =============
 
