@@ -13,3 +13,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 012-routed-repair,2026-12-24,GDS and whole sign-off,-0.299,-0.299,-0.002,0,"0 router markers; 0 DRC; LVS clean",660326,"run 011's build continued at 5ca86e4 (stages to detailed route not rerun); routed repair in two rounds on sign-off's extraction; scripted antenna diodes; 0 slew misses; shift hold -1.7 ps at ff; SIGNOFF FAIL (slack open)"
 013-repair-rounds,2026-12-24,GDS and whole sign-off,-0.124,-0.124,0.072,0,"0 router markers; 0 DRC; LVS clean",660382,"release run of 1.3: run 011's build continued at 1657be0; three functional repair rounds and one in shift mode; one setup endpoint open; flow final timing equals sign-off at ss and ff; SIGNOFF FAIL (slack open)"
 014-port-slacks,2026-12-24,GDS and whole sign-off,0.000,0.000,0.045,0,"0 router markers; 0 DRC; LVS clean",661250,"release run of 1.4: run 013's build continued at bf4023a; write-clock stages sized from one-corner port slacks; SIGNOFF PASS (signoff run --record)"
+015-clean-checkout,2026-12-24,GDS and whole sign-off,0.023,0.000,0.044,0,"0 router markers; 0 DRC; LVS clean",661300,"make signoff in a clean checkout of 865ded1 (116 min); port delay buffers named in a fixed order; routed repair routes again past DRT-1231 and DRT-0206; SIGNOFF FAIL (electrical: 2 SRAM address transitions at 0.04089 and 0.04008 ns against 0.04; record: excepted endpoints 6,710 against 6,708)"

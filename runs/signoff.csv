@@ -6,16 +6,16 @@ ris,bench_idle_write_latency_cycles,5
 ris,bench_ingress_burst_rate_pct,100
 ris,bench_workload_window_end_ns,93886
 ris,bench_workload_window_start_ns,67218
-ris,cell_area_um2,661245
+ris,cell_area_um2,661303
 ris,core_area_um2,5.05785e+06
 ris,die_area_um2,5.15625e+06
-ris,excepted_endpoints,6708
+ris,excepted_endpoints,6710
 ris,exceptions,24
-ris,hold_slack_ns,0.045151
+ris,hold_slack_ns,0.044032
 ris,max_delays_ns,10
 ris,period_ns,13.333
-ris,power_mw,154.815
-ris,setup_slack_ns,0.00024
+ris,power_mw,154.86
+ris,setup_slack_ns,0.023407
 ris,synth_cells,33965
-ris,timed_endpoints,48949
-ris,wire_length_um,4.83999e+06
+ris,timed_endpoints,48950
+ris,wire_length_um,4.83896e+06

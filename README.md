@@ -51,7 +51,29 @@ Release 1.4 is signed off: on run 014's build (runs/014-port-slacks.rst), `signo
 printed SIGNOFF PASS ris with 28 checks passed, and the release run with the release bars SIGNOFF
 PASS ris with 29. Setup is met at ss with 0.24 ps to spare. One of the project's own checks (trunk) fails: the
 clock trunks are not pre-routed on met4 and met5. Every open item stands in signoff/pending with its
-figure. The table below gives each target of the specification against its measured result.
+figure. The table below gives each target of the specification against its measured result for
+release 1.4.
+
+The flow at the current commit does not build release 1.4's layout again. A clean checkout of 3bca546
+showed that the clock-tree stage named its port delay buffers in an order taken from object addresses,
+which differ from one session to the next, so each build routed another layout from the detailed
+route on; it also stopped in the routed repair's detailed route (DRT-1231, then DRT-0206) on nets
+whose wires the repair had kept. Commit 865ded1 names the buffers in a fixed order and routes such
+nets again (flow/eco_route.tcl). Run 015, one `make signoff` of a clean checkout of 865ded1 with
+build/ empty (116 minutes, runs/015-clean-checkout.rst), printed:
+
+    SIGNOFF FAIL ris (not signed off): 27 passed; failed: electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup (+0.0234 ns at ss) and hold (+0.0440 ns at ff) are met there, and every check but electrical and
+record passes. Electrical fails on two SRAM address pins, 0.04089 and 0.04008 ns against the macro's
+0.04 ns limit: four address pins within 2 um stack their clkinv_16 drivers in the four rows 11 to 19
+um above the macro, and the fourth row's net is the one load at which the kit's strongest inverter
+misses the limit at the macro's thresholds; run 014's layout had the same stacking and passed. Record
+failed on run 014's figures (6,710 excepted endpoints against 6,708); `signoff run --record` on run
+015's build then wrote runs/signoff.csv again and printed SIGNOFF OPEN ris (27 passed; open:
+electrical). The own transition report fails on the same pin at ss, and the trunk report as before
+(2,995 segments). Both misses stand in signoff/pending. The release sections below that say a
+rebuild from the same files repeats a run held only up to the clock-tree stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -90,9 +112,8 @@ Release 1.4 is commit 3ac0988, with its layout from commit bf4023a (run 014,
 runs/014-port-slacks.rst). Run 014 continued the build of runs 011 to 013 in one checkout: the
 stages up to the detailed route have the same inputs as run 011's (unchanged since commit d91360b),
 so their content stamps matched and they did not run again, and everything from the extraction of
-the routed database on was built by one `make gds` in 31 minutes. No clean checkout of 1.4 was built;
-from the stage times of runs 011 and 014 it would take about 80 minutes to GDS and about 110 with
-sign-off and the own checks.
+the routed database on was built by one `make gds` in 31 minutes. A clean checkout of 1.4's flow
+builds another layout (see Status and runs/015-clean-checkout.rst).
 
 Against release 1.3, each extraction of the routed repair also writes the SRAM write-port slacks at ss
 and at ff from a session of one corner (flow/port_slacks.tcl), and each round sizes its write-clock
@@ -143,7 +164,9 @@ To rebuild the release from a clean checkout:
     signoff run signoff/ris.toml --release --out build/signoff/release
 
 The flow pins its thread counts (8, and 12 for the detailed route and the repair rounds; 4 for each
-one-corner port-slack session), so a rebuild from the same files repeats run 014.
+one-corner port-slack session). A rebuild from the same files repeats run 014 only up to the
+clock-tree stage, whose delay buffers took their names from object addresses: run 014's layout cannot
+be built again.
 
 ## Release 1.3
 
