@@ -692,6 +692,12 @@ beside its macro and carried east to the egress registers. The macro's pin layou
 address (addr1[7:1] on the port-0 side and the east side, addr1[0] and csb1 on the port-1 side), so the
 read address reaches each macro through the channels on both sides.
 
+The rows stop 10 um short of a macro's west and east sides and 5 um short of its north and south
+edges. The address pins on those edges each have a driver of their own on the first free site beside
+the pin (section 13.2), and addr1[4] to addr1[7] lie within 2 um of one another, so their drivers stack
+in four rows. With a keep-out of 10 um on every side the fourth row stood 19 um from its pin, and in
+run 015 its net carried 12.4 fF and two such pins missed the macro's 0.04 ns limit at ss.
+
 11.3 Bands
 ----------
 
@@ -775,7 +781,7 @@ The routed database is then repaired in four rounds, each on the extraction of t
 with sign-off's rules: three in the functional mode and a last one that repairs only hold on the
 shift constraints. A round splits every net whose transition exceeds 0.9 ns at either corner with
 one buffer, beside a driving gate or half way from a driving buffer to its loads, and takes the antenna
-diodes off the net; it sizes cells and swaps pins for setup; it delays the write clocks of SRAMs whose
+diodes off the net; it sizes cells and swaps pins for setup to a margin of 0.1 ns; it delays the write clocks of SRAMs whose
 write ports still miss setup (section 12); it repairs hold; and it routes again only the nets that
 changed. A stage of its own then places a diode beside each gate pin that breaks the antenna ratio on
 the new wires and routes those nets again, for at most three rounds; repair_antennas stopped with a
@@ -796,6 +802,11 @@ of a trunk wire to a buffer's input (DRT-0206). Both stopped the clean build of 
 first round and its antenna stage. The wire of each net that the router names is then destroyed and
 the route runs again, at most three times (flow/eco_route.tcl), so that the net is routed from its
 global-route guides like the nets that the round changed.
+
+No setup repair follows the detailed route of the last functional round, so each round repairs setup
+to 0.1 ns rather than to 0. With a margin of 0.02 ns the trial checkout of 3bca546 ended its last
+functional round at +0.008 ns on the round's parasitics and at -0.064 ns at sign-off: the re-route of
+the nets that the round had touched moved the worst setup by 0.072 ns.
 
 12 Clock tree
 =============

@@ -24,7 +24,8 @@ PLACED_UTIL_MAX = 0.60     # cells, taps and macros over the core after repair
 ASPECT          = 1.6
 ASPECT_TOLERANCE = 0.005
 CHANNEL_UM      = 60.0
-HALO_UM         = 10.0
+HALO_X_UM       = 10.0     # keep-out beside a macro, west and east
+HALO_Y_UM       = 5.0      # keep-out above and below, on the address pin edges
 ROW_MIN_UM      = 14.0     # shorter rows get no tap
 GRID_UM         = 0.005
 SITE_UM         = 0.46
@@ -60,7 +61,8 @@ SETTINGS = [
     ("flow/macros.tcl",    r"^set channel\s+60\.0$"),
     ("flow/macros.tcl",    r"-orientation R0 -exact"),
     ("flow/macros.tcl",    r"-orientation MX -exact"),
-    ("flow/tapcell.tcl",   r"^set halo\s+10\.0$"),
+    ("flow/tapcell.tcl",   r"^set halo_x\s+10\.0$"),
+    ("flow/tapcell.tcl",   r"^set halo_y\s+5\.0$"),
     ("flow/setup.tcl",        r"^set_routing_layers -signal met1-met4 -clock met1-met4$"),
     ("flow/global_route.tcl", r"^set_routing_layers -signal met1-met4 -clock met1-met4$"),
     ("flow/detail_route.tcl", r"^set_routing_layers -signal met1-met4 -clock met1-met4$"),
@@ -270,7 +272,7 @@ def run_extract(database):
         script = Path(scratch) / "extract.tcl"
         facts = Path(scratch) / "facts.txt"
         script.write_text(f"read_db {{{database}}}\n" + EXTRACT)
-        env = dict(os.environ, FACTS_OUT=str(facts), FACTS_HALO=str(HALO_UM - 0.001), FACTS_ROW_MIN=str(ROW_MIN_UM))
+        env = dict(os.environ, FACTS_OUT=str(facts), FACTS_HALO=str(max(HALO_X_UM, HALO_Y_UM) - 0.001), FACTS_ROW_MIN=str(ROW_MIN_UM))
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)],
                                 env=env, capture_output=True, text=True, timeout=1800)
         if result.returncode != 0 or not facts.exists():
@@ -449,18 +451,18 @@ def check_keepouts(checks, facts):
     for cell in facts["near"]:
         box = cell["box"]
         for m in boxes:
-            if box[2] > m[0] - HALO_UM + 1e-6 and box[0] < m[2] + HALO_UM - 1e-6 and \
-               box[3] > m[1] - HALO_UM + 1e-6 and box[1] < m[3] + HALO_UM - 1e-6:
+            if box[2] > m[0] - HALO_X_UM + 1e-6 and box[0] < m[2] + HALO_X_UM - 1e-6 and \
+               box[3] > m[1] - HALO_Y_UM + 1e-6 and box[1] < m[3] + HALO_Y_UM - 1e-6:
                 inside += 1
                 break
-    checks.expect(inside == 0, f"keep-out: {inside} cells within {HALO_UM} um of a macro")
+    checks.expect(inside == 0, f"keep-out: {inside} cells within {HALO_X_UM} um beside or {HALO_Y_UM} um above or below a macro")
     short = [r for r in facts["rows"] if r[2] - r[0] < ROW_MIN_UM]
     checks.expect(not short, f"rows: {len(short)} rows shorter than {ROW_MIN_UM} um")
     crossing = 0
     for row in facts["rows"]:
         for m in boxes:
-            if row[2] > m[0] - HALO_UM + 1e-6 and row[0] < m[2] + HALO_UM - 1e-6 and \
-               row[3] > m[1] - HALO_UM + 1e-6 and row[1] < m[3] + HALO_UM - 1e-6:
+            if row[2] > m[0] - HALO_X_UM + 1e-6 and row[0] < m[2] + HALO_X_UM - 1e-6 and \
+               row[3] > m[1] - HALO_Y_UM + 1e-6 and row[1] < m[3] + HALO_Y_UM - 1e-6:
                 crossing += 1
     checks.expect(crossing == 0, f"keep-out: {crossing} rows reach into a macro's keep-out")
 

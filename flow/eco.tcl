@@ -263,7 +263,12 @@ if {$eco_mode eq "func"} {
   # parasitics stay valid for them. Buffering is left out: without an estimate
   # for the new nets it fails on most drivers (RSZ-0075) and sizes the rest by
   # wire-load models.
-  repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap"
+  # The margin covers the detailed route that follows the last functional
+  # round, after which no setup repair runs. With a margin of 0.02 ns the
+  # trial checkout of run 015's record ended its last round at +0.008 ns on
+  # the round's parasitics and at -0.064 ns at sign-off, a move of 0.072 ns
+  # from the re-route of the nets that the round touched.
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
 
   # SRAM write clocks
   # The clock tree stage brings every SRAM write clock (clk0) to within
