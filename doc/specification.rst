@@ -762,6 +762,12 @@ of run 007 packed into clusters whose local density reached 0.85 to 0.93 once th
 buffers and antenna diodes were added, and the detailed router left about 25,000 markers in them,
 mostly met1 shorts at cell pins.
 
+The buffers that synthesis puts on high-fanout nets are removed before global placement, and the
+repair stage buffers those nets by their placed loads. Synthesis builds its trees without the
+placement, and the placer puts each buffer among its own loads: the write-address select of the WDB
+slices ran from the centre of the core to a buffer near the west end and back to the centre before it
+crossed to slice 0, and run 016's global-route repair left that path at -1.77 ns.
+
 Repair buffers every wire longer than 800 um. At the slow corner a buf_4 output slows by about
 4.2 ns/pF (the kit's Liberty), and met2 and met3 average 0.18 fF/um and 0.53 ohm/um, so 800 um of
 wire alone gives about 0.66 ns of transition (0.59 ns from the lumped load and 0.07 ns from the wire

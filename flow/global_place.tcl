@@ -5,6 +5,22 @@
 source flow/setup.tcl
 load_stage 3_1_scan_swap.odb
 
+# Synthesis buffers
+# Synthesis splits each high-fanout net into a tree of buffers that knows
+# nothing of the placement, and the placer then puts each buffer among its
+# own loads. The write-address select of the nine WDB slices ran from the
+# centre of the core through such a buffer near the west end and back to
+# the centre before it crossed to slice 0's addr0 pins: the buffer stood at
+# x = 376 um in run 015 and at x = 514 um in run 016, whose only change was
+# the macro keep-out, and run 016's global-route repair left that path at
+# -1.77 ns. The buffers go before placement, and the repair stage buffers
+# the nets by their placed loads (flow/repair.tcl); the trial build of this
+# change ended the global-route repair at -0.01 ns.
+set synthesis_buffers [llength [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__*buf_*"]]
+remove_buffers
+set remaining [llength [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__*buf_*"]]
+puts "synthesis buffers: [expr {$synthesis_buffers - $remaining}] of $synthesis_buffers removed"
+
 # Channel blockages
 # The placer filled the channels between the SRAMs, and global routing then
 # overflowed at their mouths, where every net between an outer band and the
