@@ -133,17 +133,23 @@ if {$eco_mode eq "func"} {
       if {$pin eq ""} continue
       set net [get_nets -quiet -of_objects $pin]
       if {$net eq ""} continue
-      dict set nets [get_full_name $net] 1
+      # odb keeps the Verilog escapes in net names, and the timer's names
+      # have none, so a net is kept by its odb name with its timer object.
+      # Looked up by the timer's name, every net with a bus index or a
+      # hierarchical name read NULL and went unsplit, 17 nets in round 2 of
+      # the trial build of e9195d1, the worst at 1.04 ns at ss.
+      dict set nets [[sta::sta_to_db_net $net] getName] $net
     }
     close $channel
-    return [dict keys $nets]
+    return $nets
   }
   set diode_master_name sky130_fd_sc_hd__diode_2
   set removed_diodes 0
   # Nets within 10% of the limit are split too, since their new neighbours
   # and vias move them by that much.
   set_max_transition 0.9 [current_design]
-  set slew_nets [lsort -unique [concat [slew_violator_nets slow] [slew_violator_nets fast]]]
+  set slew_sta_nets [dict merge [slew_violator_nets slow] [slew_violator_nets fast]]
+  set slew_nets [lsort [dict keys $slew_sta_nets]]
   set_max_transition 1.0 [current_design]
   proc split_net {block net_name} {
     set net [$block findNet $net_name]
@@ -250,9 +256,10 @@ if {$eco_mode eq "func"} {
     set fraction [expr {[regexp {__(buf|clkbuf|inv|clkinv)_} [$driver_master getName]] ? 0.5 : 0.1}]
     set x [expr {round($dx + $fraction * ($cx - $dx))}]
     set y [expr {round($dy + $fraction * ($cy - $dy))}]
-    set load [[get_nets $net_name] capacitance slow max]
+    set sta_net [dict get $slew_sta_nets $net_name]
+    set load [$sta_net capacitance slow max]
     set cell [expr {$load > 0.3e-12 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
-    insert_buffer -net [get_nets $net_name] -buffer_cell $cell -location [list [um $x] [um $y]] \
+    insert_buffer -net $sta_net -buffer_cell $cell -location [list [um $x] [um $y]] \
       -buffer_name eco${eco_round}_slew_$split_nets -net_name eco${eco_round}_slew_net_$split_nets
     incr split_nets
   }
