@@ -951,7 +951,7 @@ tighter. The kit limits the macros' address pins to 0.04 ns, and that limit stan
 only tightens. The macro measures transitions from 10% to 90% and the cells from 20% to 80%, so the
 last cell before a pin must give about 30 ps in its own measure. Each address pin is therefore driven by
 a chain of its own, a clkbuf_16 that restores the slow edge of the address net, then two clkinv_16, the
-last one held on the first free site beside the pin, with only the pin and about 10 um to 20 um of wire
+last one held on the first free site beside the pin, with only the pin and about 5 um to 17 um of wire
 as load. A single clkbuf_16 gives 41 ps at the slow corner with no load (the kit's Liberty), and a pair
 of inverters with a smaller first stage gives the last clkinv_16 too slow an input edge. The two
 inversions keep the RTL's address values. On placement parasitics the chain gives 36 ps to 39 ps at
