@@ -39,14 +39,14 @@ edge beside their chains. The APB pins lie between x = 1,614.8 um and 1,791.5 um
 The abstract obstructs every layer from li1 to met5 over the whole outline: the top routes nothing
 over the block and must route around it. The block routes every net, clock trunks included, on met1
 to met4 and carries its power straps on met5, so no layer has free tracks that the top could use
-without coupling to the block's nets. Run 014 has no signal wire on met5 (make layers-report).
+without coupling to the block's nets. Run 017 has no signal wire on met5 (make layers-report).
 
 3 Clocks
 ========
 
 The Damavand-RIS Specification holds the clk_core insertion delay to every flip-flop and macro clock
-pin within 4.0 ns at ss_100C_1v60 with derates, and the routed layout of run 014 meets it (2.422 ns to
-3.975 ns, make insertion-report). The clock arrival at the block's registers on that layout is given
+pin within 4.0 ns at ss_100C_1v60 with derates, and the routed layout of run 017 meets it (2.435 ns to
+3.189 ns, make insertion-report). The clock arrival at the block's registers on that layout is given
 below, from the sign-off timing of that run with the inputs driven by sky130_fd_sc_hd__buf_2. Each figure is midway
 between the early and late arrival of a register, and the mean is taken over every register of the
 clock.
@@ -56,12 +56,12 @@ clock.
 =============  ========  ==================  =========  ================
 Corner         Clock     Range (ns)          Mean (ns)  Port registers
 =============  ========  ==================  =========  ================
-ss_100C_1v60   clk_core  2.482 to 3.467          2.998  2.590 to 3.262
-ss_100C_1v60   pclk      0.847 to 0.872          0.862  0.848 to 0.872
-tt_025C_1v80   clk_core  1.439 to 1.976          1.716  1.500 to 1.876
-tt_025C_1v80   pclk      0.472 to 0.488          0.482  0.473 to 0.488
-ff_n40C_1v95   clk_core  0.977 to 1.303          1.151  1.017 to 1.255
-ff_n40C_1v95   pclk      0.324 to 0.336          0.331  0.324 to 0.335
+ss_100C_1v60   clk_core  2.453 to 3.278          2.839  2.523 to 3.180
+ss_100C_1v60   pclk      0.852 to 0.893          0.874  0.852 to 0.893
+tt_025C_1v80   clk_core  1.402 to 1.850          1.611  1.443 to 1.818
+tt_025C_1v80   pclk      0.473 to 0.503          0.490  0.473 to 0.503
+ff_n40C_1v95   clk_core  0.950 to 1.236          1.083  0.981 to 1.213
+ff_n40C_1v95   pclk      0.323 to 0.346          0.336  0.323 to 0.346
 =============  ========  ==================  =========  ================
 
 .. end clocks
@@ -86,16 +86,16 @@ top, from the pin to the capture register with its setup time, may take up to th
 minimum of 0.0 ns leaves the capture register's hold time to the top. Sign-off counts these delays from one register of
 each clock that lies nearest the mean, at its late arrival for setup and its early arrival for hold.
 The SDC views carry them as plain numbers, with that arrival added to each input delay and taken from
-each output delay. The arrivals of run 014, as the func SDC views write them, are given below.
+each output delay. The arrivals of run 017, as the func SDC views write them, are given below.
 
 .. table arrivals
 
 =============  =====================  =====================
 Corner         clk_core late, early   pclk late, early
 =============  =====================  =====================
-ss_100C_1v60   3.199, 2.798 ns        0.923, 0.801 ns
-tt_025C_1v80   1.802, 1.630 ns        0.506, 0.458 ns
-ff_n40C_1v95   1.209, 1.094 ns        0.347, 0.314 ns
+ss_100C_1v60   3.030, 2.648 ns        0.936, 0.813 ns
+tt_025C_1v80   1.692, 1.531 ns        0.514, 0.465 ns
+ff_n40C_1v95   1.137, 1.029 ns        0.353, 0.319 ns
 =============  =====================  =====================
 
 .. end arrivals
@@ -118,7 +118,7 @@ The block takes 1.5% per rail (27 mV at 1.80 V) from the feed points to its cell
 controller top must hold its own drop, from its supply to the feed points at both ends of every met5
 strap, within the other 1.5%. The block's analysis assumes 5 mW per SRAM macro, 50 mW for the ten,
 and the logic power from the switching activity of the sustained workload run. On the routed layout of
-run 014 the block's drop is 7.48 mV (0.42%) on VDD and 7.21 mV (0.40%) on VSS at the typical corner,
+run 017 the block's drop is 7.52 mV (0.42%) on VDD and 7.26 mV (0.40%) on VSS at the typical corner,
 which rests on the assumed macro power and is an estimate.
 
 6 Resets
@@ -156,7 +156,7 @@ Chain  Clock     Flip-flops  Pins (north edge, x)
 7      pclk      139         beside the APB pins
 =====  ========  ==========  ====================================
 
-The counts are those that make scan-sim traced and shifted on run 010 (8,630 flip-flops); on run 014 it
+The counts are those that make scan-sim traced and shifted on run 010 (8,630 flip-flops); on run 017 it
 shifted the same 8,630 flip-flops in 8 chains, and the counts per chain were not read again. In shift mode the tester holds test_mode and
 scan_en at 1 and clocks both clk_core and pclk at 20 MHz, with a budget of 20.0 ns on scan_in and
 scan_out counted from the chain's own clock. test_mode makes each reset synchronizer pass its raw
@@ -362,8 +362,8 @@ integration_tables.rst              the tables of sections 3, 4, 13.1 and 13.2 (
 ==================================  ======================================================================
 
 The GDS read-back fails unless the top cell is damavand_ris alone, every master placed in the DEF is a
-cell of the GDS with shapes, and each is placed as often as in the DEF. For run 014 it found 166
-masters and 428,930 instances, among them the ten SRAM macros with 4,083,009 shapes each.
+cell of the GDS with shapes, and each is placed as often as in the DEF. For run 017 it found 162
+masters and 437,381 instances, among them the ten SRAM macros with 4,083,009 shapes each.
 
 The SPEF of each corner is extracted with the kit's OpenRCX rules for that corner: maximum at
 ss_100C_1v60, nominal at tt_025C_1v80 and minimum at ff_n40C_1v95, the same rules that sign-off uses.
@@ -381,30 +381,30 @@ the table below sets the setup and hold slacks through four ports beside the sig
 =============  ==============  =====  ========  ========  ==========
 Corner         Port            Check  View      Sign-off  Difference
 =============  ==============  =====  ========  ========  ==========
-ss_100C_1v60   fe_wdata[122]   setup    4.1889    4.1889     +0.0000
-ss_100C_1v60   fe_wdata[122]   hold     1.4254    1.4254     +0.0000
-ss_100C_1v60   sch_cmd[21]     setup    6.0394    6.0394     +0.0000
-ss_100C_1v60   sch_cmd[21]     hold     1.0501    1.0501     +0.0000
-ss_100C_1v60   apb_paddr[10]   setup   20.5770   20.5770     +0.0000
-ss_100C_1v60   apb_paddr[10]   hold     1.3276    1.3275     +0.0001
-ss_100C_1v60   apb_prdata[27]  setup   21.4684   21.4684     +0.0000
-ss_100C_1v60   apb_prdata[27]  hold     1.0593    1.0594     -0.0001
-tt_025C_1v80   fe_wdata[122]   setup    5.5149    5.5148     +0.0001
-tt_025C_1v80   fe_wdata[122]   hold     0.8443    0.8444     -0.0001
-tt_025C_1v80   sch_cmd[21]     setup    6.8599    6.8600     -0.0001
-tt_025C_1v80   sch_cmd[21]     hold     0.5310    0.5308     +0.0002
-tt_025C_1v80   apb_paddr[10]   setup   21.7710   21.7710     +0.0000
-tt_025C_1v80   apb_paddr[10]   hold     0.6605    0.6605     +0.0000
-tt_025C_1v80   apb_prdata[27]  setup   22.1672   22.1672     +0.0000
-tt_025C_1v80   apb_prdata[27]  hold     0.5125    0.5125     +0.0000
-ff_n40C_1v95   fe_wdata[122]   setup    6.0062    6.0062     +0.0000
-ff_n40C_1v95   fe_wdata[122]   hold     0.5016    0.5015     +0.0001
-ff_n40C_1v95   sch_cmd[21]     setup    7.1576    7.1576     +0.0000
-ff_n40C_1v95   sch_cmd[21]     hold     0.3231    0.3232     -0.0001
-ff_n40C_1v95   apb_paddr[10]   setup   22.1364   22.1364     +0.0000
-ff_n40C_1v95   apb_paddr[10]   hold     0.4222    0.4222     +0.0000
-ff_n40C_1v95   apb_prdata[27]  setup   22.3976   22.3975     +0.0001
-ff_n40C_1v95   apb_prdata[27]  hold     0.3053    0.3054     -0.0001
+ss_100C_1v60   fe_wdata[122]   setup    3.9012    3.9026     -0.0014
+ss_100C_1v60   fe_wdata[122]   hold     1.6985    1.7001     -0.0016
+ss_100C_1v60   sch_cmd[21]     setup    6.0864    6.0849     +0.0015
+ss_100C_1v60   sch_cmd[21]     hold     1.0680    1.0665     +0.0015
+ss_100C_1v60   apb_paddr[10]   setup   20.5682   20.5682     +0.0000
+ss_100C_1v60   apb_paddr[10]   hold     1.3212    1.3213     -0.0001
+ss_100C_1v60   apb_prdata[27]  setup   21.3729   21.3729     +0.0000
+ss_100C_1v60   apb_prdata[27]  hold     1.1647    1.1647     +0.0000
+tt_025C_1v80   fe_wdata[122]   setup    5.3579    5.3578     +0.0001
+tt_025C_1v80   fe_wdata[122]   hold     0.9997    0.9998     -0.0001
+tt_025C_1v80   sch_cmd[21]     setup    6.8718    6.8718     +0.0000
+tt_025C_1v80   sch_cmd[21]     hold     0.5411    0.5411     +0.0000
+tt_025C_1v80   apb_paddr[10]   setup   21.7653   21.7653     +0.0000
+tt_025C_1v80   apb_paddr[10]   hold     0.6608    0.6608     +0.0000
+tt_025C_1v80   apb_prdata[27]  setup   22.1142   22.1141     +0.0001
+tt_025C_1v80   apb_prdata[27]  hold     0.5620    0.5620     +0.0000
+ff_n40C_1v95   fe_wdata[122]   setup    5.8965    5.8965     +0.0000
+ff_n40C_1v95   fe_wdata[122]   hold     0.6038    0.6038     +0.0000
+ff_n40C_1v95   sch_cmd[21]     setup    7.1577    7.1577     +0.0000
+ff_n40C_1v95   sch_cmd[21]     hold     0.3328    0.3328     +0.0000
+ff_n40C_1v95   apb_paddr[10]   setup   22.1316   22.1316     +0.0000
+ff_n40C_1v95   apb_paddr[10]   hold     0.4249    0.4249     +0.0000
+ff_n40C_1v95   apb_prdata[27]  setup   22.3685   22.3685     +0.0000
+ff_n40C_1v95   apb_prdata[27]  hold     0.3367    0.3367     +0.0000
 =============  ==============  =====  ========  ========  ==========
 
 .. end sdc
@@ -429,8 +429,8 @@ must not derate the block's instance again.
 
 The tables below set the main arcs of each model beside the same paths in the sign-off timing of the
 same database, as flow/integration_tables.py writes them (make integration-tables). The tables of
-sections 3, 4, 13.1 and 13.2 are written by that script, here from run 014's database and sign-off
-run. A sign-off setup
+sections 3, 4, 13.1 and 13.2 are written by that script, here from run 017's database and sign-off
+run (the record run of release 1.5). A sign-off setup
 figure is the arc that its slack implies, which is the period less the setup uncertainty, the external
 delay, the late reference arrival of section 4 and the slack. A clock-to-output figure is the period
 less the uncertainty and the external delay, plus the late reference arrival, less the slack. The
@@ -444,12 +444,12 @@ The figures at ss_100C_1v60 are given below (ns).
 =======================================  ======  ========  ==========
 Path                                     Model   Sign-off  Difference
 =======================================  ======  ========  ==========
-front-end input setup (fe_wdata[122])    -0.193    -0.455      +0.262
-scheduler clock-to-output (sch_cmd[21])   4.424     4.793      -0.369
-APB input setup (apb_paddr[10])           1.318     1.300      +0.018
-APB clock-to-output (apb_prdata[27])      2.146     2.255      -0.109
-clk_core to port registers, earliest      1.961     2.590      -0.629
-clk_core to port registers, latest        3.844     3.262      +0.582
+front-end input setup (fe_wdata[122])     0.268     0.000      +0.268
+scheduler clock-to-output (sch_cmd[21])   4.204     4.578      -0.374
+APB input setup (apb_paddr[10])           1.344     1.296      +0.048
+APB clock-to-output (apb_prdata[27])      2.259     2.363      -0.104
+clk_core to port registers, earliest      1.928     2.523      -0.595
+clk_core to port registers, latest        3.091     3.180      -0.090
 =======================================  ======  ========  ==========
 
 The figures at tt_025C_1v80 are given below (ns).
@@ -457,12 +457,12 @@ The figures at tt_025C_1v80 are given below (ns).
 =======================================  ======  ========  ==========
 Path                                     Model   Sign-off  Difference
 =======================================  ======  ========  ==========
-front-end input setup (fe_wdata[122])    -0.239    -0.384      +0.145
-scheduler clock-to-output (sch_cmd[21])   2.379     2.575      -0.196
-APB input setup (apb_paddr[10])           0.537     0.523      +0.014
-APB clock-to-output (apb_prdata[27])      1.082     1.139      -0.057
-clk_core to port registers, earliest      1.171     1.500      -0.328
-clk_core to port registers, latest        2.132     1.876      +0.255
+front-end input setup (fe_wdata[122])     0.032    -0.117      +0.149
+scheduler clock-to-output (sch_cmd[21])   2.254     2.453      -0.199
+APB input setup (apb_paddr[10])           0.549     0.521      +0.029
+APB clock-to-output (apb_prdata[27])      1.150     1.200      -0.050
+clk_core to port registers, earliest      1.133     1.443      -0.310
+clk_core to port registers, latest        1.723     1.818      -0.095
 =======================================  ======  ========  ==========
 
 The figures at ff_n40C_1v95 are given below (ns).
@@ -470,12 +470,12 @@ The figures at ff_n40C_1v95 are given below (ns).
 =======================================  ======  ========  ==========
 Path                                     Model   Sign-off  Difference
 =======================================  ======  ========  ==========
-front-end input setup (fe_wdata[122])    -0.186    -0.282      +0.096
-scheduler clock-to-output (sch_cmd[21])   1.556     1.684      -0.129
-APB input setup (apb_paddr[10])           0.327     0.317      +0.010
-APB clock-to-output (apb_prdata[27])      0.713     0.749      -0.036
-clk_core to port registers, earliest      0.798     1.017      -0.219
-clk_core to port registers, latest        1.432     1.255      +0.177
+front-end input setup (fe_wdata[122])    -0.002    -0.100      +0.099
+scheduler clock-to-output (sch_cmd[21])   1.481     1.612      -0.131
+APB input setup (apb_paddr[10])           0.335     0.315      +0.020
+APB clock-to-output (apb_prdata[27])      0.749     0.784      -0.035
+clk_core to port registers, earliest      0.770     0.981      -0.211
+clk_core to port registers, latest        1.151     1.213      -0.061
 =======================================  ======  ========  ==========
 
 .. end models
@@ -501,5 +501,5 @@ The following figures in these notes and in the views rest on assumptions and ar
   Sign-off and the timing models take it at its typical delays with the derates of the constraints
   (1.15 late and 0.90 early at ss_100C_1v60).
 * The IR drop of section 5, which assumes 5 mW for each SRAM macro.
-* The clock arrivals and arcs of sections 3, 4 and 13, which are those of run 014's database, the
+* The clock arrivals and arcs of sections 3, 4 and 13, which are those of run 017's database, the
   released one.

@@ -15,3 +15,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 014-port-slacks,2026-12-24,GDS and whole sign-off,0.000,0.000,0.045,0,"0 router markers; 0 DRC; LVS clean",661250,"release run of 1.4: run 013's build continued at bf4023a; write-clock stages sized from one-corner port slacks; SIGNOFF PASS (signoff run --record)"
 015-clean-checkout,2026-12-24,GDS and whole sign-off,0.023,0.000,0.044,0,"0 router markers; 0 DRC; LVS clean",661300,"make signoff in a clean checkout of 865ded1 (116 min); port delay buffers named in a fixed order; routed repair routes again past DRT-1231 and DRT-0206; SIGNOFF FAIL (electrical: 2 SRAM address transitions at 0.04089 and 0.04008 ns against 0.04; record: excepted endpoints 6,710 against 6,708)"
 016-macro-keep-out,2026-12-24,routed repair round 1 (stopped),-1.956,-12.828,0.020,0,not reached,not recorded,"make signoff in a clean checkout of 589f491, stopped after 61 min; keep-out 5 um above and below the macros brought every address pin under 0.04 ns on the routed database (worst 0.0394 ns); setup -1.77 ns at global route from a synthesis buffer chain placed across the core"
+017-clean-checkout,2026-12-25,GDS and whole sign-off,0.023,0.000,0.054,0,"0 router markers; 0 DRC; LVS clean",647581,"make signoff in a clean checkout of 7cdb9ca (110 min); 5 um macro keep-out above and below; synthesis buffers removed before placement; slew splits find nets by odb name; SIGNOFF FAIL (electrical: stale pending row only; record: area, excepted endpoints, wire length moved); record renewed from this build"

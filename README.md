@@ -15,7 +15,7 @@ integration notes are in doc/integration.rst.
 
 ![Routed design](doc/layout_routed.png)
 
-The picture shows the routed design of run 014, the database of release 1.4: the north macro row with
+The picture shows the routed design of run 017, the database of release 1.5: the north macro row with
 write-data slices 0 to 3 and the queue macro, the south row with slices 4 to 8, and the logic in the
 central band. doc/clock_tree.png shows the clock nets of the same database over its placement (trunk
 nets in yellow, group and leaf nets in blue, macros in white outline), and doc/congestion.png its
@@ -40,40 +40,37 @@ endpoints from recovery.seq_rank to recovery.timer, through 24 gates and two buf
 is now abandoned one cycle after the state table takes the fault, and steps 2 and 3 see a change of
 pwr_good one cycle later (specification sections 4.3 and 6.1). The bench, coverage and mutant checks
 pass on the changed RTL with the same uncovered branches and the same surviving mutant as before, and
-runs 010 to 014 were built from it.
+runs 010 to 017 were built from it.
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
 | die | 2,872.24 um | 1,795.20 um | 5,156,245 um2 |
 | core | 2,852.00 um | 1,773.44 um | 5,057,851 um2 |
 
-Release 1.4 is signed off: on run 014's build (runs/014-port-slacks.rst), `signoff run --record`
-printed SIGNOFF PASS ris with 28 checks passed, and the release run with the release bars SIGNOFF
-PASS ris with 29. Setup is met at ss with 0.24 ps to spare. One of the project's own checks (trunk) fails: the
-clock trunks are not pre-routed on met4 and met5. Every open item stands in signoff/pending with its
-figure. The table below gives each target of the specification against its measured result for
-release 1.4.
-
-The flow at the current commit does not build release 1.4's layout again. A clean checkout of 3bca546
-showed that the clock-tree stage named its port delay buffers in an order taken from object addresses,
-which differ from one session to the next, so each build routed another layout from the detailed
-route on; it also stopped in the routed repair's detailed route (DRT-1231, then DRT-0206) on nets
-whose wires the repair had kept. Commit 865ded1 names the buffers in a fixed order and routes such
-nets again (flow/eco_route.tcl). Run 015, one `make signoff` of a clean checkout of 865ded1 with
-build/ empty (116 minutes, runs/015-clean-checkout.rst), printed:
+Release 1.5 is built from a clean checkout: run 017 (runs/017-clean-checkout.rst) is one `make
+signoff` of commit 7cdb9ca with build/ empty, 110 minutes, and its sign-off run printed
 
     SIGNOFF FAIL ris (not signed off): 27 passed; failed: electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
 
-Setup (+0.0234 ns at ss) and hold (+0.0440 ns at ff) are met there, and every check but electrical and
-record passes. Electrical fails on two SRAM address pins, 0.04089 and 0.04008 ns against the macro's
-0.04 ns limit: four address pins within 2 um stack their clkinv_16 drivers in the four rows 11 to 19
-um above the macro, and the fourth row's net is the one load at which the kit's strongest inverter
-misses the limit at the macro's thresholds; run 014's layout had the same stacking and passed. Record
-failed on run 014's figures (6,710 excepted endpoints against 6,708); `signoff run --record` on run
-015's build then wrote runs/signoff.csv again and printed SIGNOFF OPEN ris (27 passed; open:
-electrical). The own transition report fails on the same pin at ss, and the trunk report as before
-(2,995 segments). Both misses stand in signoff/pending. The release sections below that say a
-rebuild from the same files repeats a run held only up to the clock-tree stage.
+Electrical failed only because nothing failed any more under the pending row ris:electrical, which
+then went, and record because the new placement moved three recorded figures by more than 2% (cell
+area, excepted endpoints, wire length). Every other check passed, with setup +0.0228 ns at ss and hold
++0.0539 ns at ff. The release section below gives the record and release runs on the same build. One
+of the project's own checks (trunk) fails: the clock trunks are not pre-routed on met4 and met5.
+Every open item stands in signoff/pending with its figure. The table below gives each target of the
+specification against its measured result for release 1.5.
+
+Three flow changes made the clean build sign off, against run 015 (two SRAM address pins over 0.04 ns):
+the rows stop 5 um above and below each macro instead of 10 um, so the stacked address drivers stand
+nearer their pins (run 016); the buffers of the synthesized netlist go before global placement,
+since a synthesis buffer tree placed across the core cost run 016 -1.77 ns of setup at global route;
+and the routed repair finds the nets that it splits for slew by their odb names (run 017's record).
+The flow built the same clock-tree and global-route databases (same MD5) in a clean build of e9195d1,
+a trial checkout and run 017.
+
+The own transition report extracts with the platform's pattern rules, not with the kit's maximum-RC
+rules that sign-off uses at ss. On e9195d1's layout it passed at ss where sign-off read one pin at
+1.039 ns (runs/017-clean-checkout.rst); in run 017 both pass. That weakness of the report is open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -81,30 +78,79 @@ rebuild from the same files repeats a run held only up to the clock-tree stage.
 | Egress burst rate | 100% | 100.00% | bench run workload |
 | Idle-queue write latency | at most 6 cycles | 5 cycles | bench run latency |
 | Copy-back share of egress slots | at most 25% | 25.00% | bench run copyback |
-| Mutants caught (all, control) | 85%, 70% | 96.7% (29 of 30, one survivor), 100% (20 of 20, one equivalent) | run 014 sign-off, mutants.csv |
-| Line and branch coverage | 90%, 90% | 99.66%, 99.12% | run 014 sign-off |
-| Synthesized cells | 34,000 planned, 68,000 ceiling | 33,965 | run 014 sign-off |
-| Starting utilization, aspect ratio | 45%, 1.6:1 | 45.01% (run 007), aspect 1.6000, 2,872.24 x 1,795.20 um die | run 014, make utilization-report |
-| Routed utilization (cells, taps and macros) | at most 60% | 50.78% | run 014, make utilization-report |
-| Global-route overflow | 0 | 0 | run 011 global route log (the stage did not run again in runs 012 to 014) |
-| clk_core insertion delay, ss with derates | 4.0 ns | 2.422 ns to 3.975 ns | run 014, make insertion-report |
-| Clock trunks on met4 and met5 at double width | every segment | 2,948 segments off (58.8 mm on met1 to met3) | run 014, make trunk-report |
-| Transition violations against the grade limits | 0 | 0 at ss, tt and ff | run 014, make transition-report |
-| Scan shift through every chain | 8 chains | 8 of 8, 8,630 flops | run 014, make scan-sim |
-| Control outputs known after reset | all | 12 of 12 | run 014, make reset-sim |
-| Setup WNS, ss_100C_1v60 (func, shift) | not negative | +0.00024 ns (ingress command_port[4] to a burst-skid clock-gate enable), +5.275 ns in shift | run 014 sign-off |
-| Hold WNS, every corner (func, shift) | not negative | +0.045 ns (func and shift, ff) | run 014 sign-off |
-| Register clock-pin slew at tt, clk_core port registers about the mean | 150 ps, 0.5 ns | clocks check passes (122 ps, 0.408 ns at ss) | run 014 sign-off |
-| Slew at 1.0 ns and capacitance limits | 0 | 0 at every corner | run 014 sign-off |
-| Antenna ratio | 0 nets over | 0 (10,498 diodes placed) | run 014 sign-off |
-| Static IR drop per rail, from the met5 strap ends | 1.5% (block share of 3%) | 0.42% (7.48 mV VDD, 7.21 mV VSS), estimate | run 014 sign-off |
-| Router markers, DRC, LVS | 0 | 0, DRC pass, LVS pass | run 014 sign-off |
-| Signal wire on met5 | none | 0 nets | run 014, make layers-report |
+| Mutants caught (all, control) | 85%, 70% | 96.7% (29 of 30, one survivor), 100% (20 of 20, one equivalent) | run 017 record run, mutants.csv |
+| Line and branch coverage | 90%, 90% | 99.66%, 99.12% | run 017 record run |
+| Synthesized cells | 34,000 planned, 68,000 ceiling | 33,965 | run 017 record run |
+| Starting utilization, aspect ratio | 45%, 1.6:1 | 45.01% (run 007), aspect 1.6000, 2,872.24 x 1,795.20 um die | run 017, make utilization-report |
+| Routed utilization (cells, taps and macros) | at most 60% | 50.51% | run 017, make utilization-report |
+| Global-route overflow | 0 | 0 | run 017 global route log |
+| clk_core insertion delay, ss with derates | 4.0 ns (3.8 ns aim) | 2.435 ns to 3.189 ns | run 017, make insertion-report |
+| Clock trunks on met4 and met5 at double width | every segment | 3,034 segments off (70.4 mm on met1 to met3) | run 017, make trunk-report |
+| Transition violations against the grade limits | 0 | 0 at ss, tt and ff (the report's own extraction, see above) | run 017, make transition-report |
+| Scan shift through every chain | 8 chains | 8 of 8, 8,630 flops | run 017, make scan-sim |
+| Control outputs known after reset | all | 12 of 12 | run 017, make reset-sim |
+| Setup WNS, ss_100C_1v60 (func, shift) | not negative | +0.0228 ns, +5.938 ns in shift | run 017 record run |
+| Hold WNS, every corner (func, shift) | not negative | +0.0539 ns (func and shift, ff) | run 017 record run |
+| Register clock-pin slew at tt, clk_core port registers about the mean | 150 ps, 0.5 ns | clocks check passes (121 ps at tt; 0.341 ns at ss, 0.206 ns at tt, 0.130 ns at ff) | run 017 record run |
+| Slew at 1.0 ns and capacitance limits | 0 | 0 at every corner (worst SRAM address pin 0.0395 ns against 0.04 ns at ss) | run 017 record run |
+| Antenna ratio | 0 nets over | 0 (13,551 diodes placed) | run 017 record run |
+| Static IR drop per rail, from the met5 strap ends | 1.5% (block share of 3%) | 0.42% (7.52 mV VDD, 7.26 mV VSS), estimate | run 017 record run |
+| Router markers, DRC, LVS | 0 | 0, DRC pass, LVS pass | run 017 record run |
+| Signal wire on met5 | none | 0 nets | run 017, make layers-report |
 
-The bench, mutant and coverage rows come from run 014's sign-off, which passed bench (16 of 16),
+The bench, mutant and coverage rows come from run 017's record run, which passed bench (16 of 16),
 coverage and mutants on the released RTL. Every SRAM path figure rests on the kit's typical-only macro
 model and is an estimate. The pictures are made by `make picture` (flow/picture.tcl, then
 flow/shrink_picture.py).
+
+## Release 1.5
+
+Release 1.5 is built by run 017 (runs/017-clean-checkout.rst): one `make signoff` in a clean checkout
+of commit 7cdb9ca with build/ empty. Later commits change no input of the build: they hold the
+pending rows, the record, the documents and the pictures.
+
+On run 017's build, with the checkout at commit 8217721 (the rows ris:electrical and
+transition_report gone), `signoff run signoff/ris.toml --record -j 8 --out build/signoff/ris` wrote
+runs/signoff.csv and printed:
+
+    SIGNOFF PASS ris: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The own checks ran within run 017's `make signoff`:
+
+    reset_x PASS  build/ris/1_synth.v: 12 control outputs known from release to 1720.000 ns (159 samples), 7 data outputs checked while qualified; compile 2 s, run 2 s
+    scan_shift PASS  build/ris/final.odb: 8 chains, 8630 flops, 1469 shift cycles at 50 ns; netlist 3 s, compile 11 s, run 60 s
+    trunk FAIL
+    transition PASS
+    insertion PASS
+    utilization PASS
+    layers PASS
+
+`make views`, `make picture` and `make integration-tables` ran on the same build (views in
+build/views, GDS read-back PASS with 162 masters and 437,381 instances); doc/integration.rst and the
+three pictures under doc/ come from it.
+
+The release run, `signoff run signoff/ris.toml --release -j 8 --out build/signoff/release` on the
+same build with the checkout at the release commit, is reported here in the commit after it.
+
+What is closed since 1.4: the build from a clean checkout (run 015 failed on two SRAM address
+transitions; run 017 signs off), and clk_core insertion is now 3.189 ns at most, under the 3.8 ns aim.
+What is open, each with a row in signoff/pending: 3,034 trunk segments off met4 or below double width
+(the own trunk report fails), the surviving ingress reset mutant, and the diodes-only antenna repair
+(13,551 diodes). The own transition report's extraction is weaker than sign-off's at ss (Status).
+
+To rebuild the release from a clean checkout:
+
+    make signoff              # grade, synthesis, layout to GDS, sign-off, own checks
+    make views                # hand-off views under build/views
+    make integration-tables   # tables of doc/integration.rst from the views and the sign-off run
+    make picture              # the three pictures under build/ris
+    signoff run signoff/ris.toml --release --out build/signoff/release
+
+The flow pins its thread counts (8, and 12 for the detailed route and the repair rounds; 4 for each
+one-corner port-slack session), and builds the same layout from the same files: the clock-tree and
+global-route databases of run 017 and of a clean build of e9195d1, whose flow differs only after the
+global route, have the same MD5. make signoff's own sign-off run compares the figures with runs/signoff.csv; at the
+release commit they are run 017's.
 
 ## Release 1.4
 
