@@ -47,7 +47,7 @@ runs 010 to 017 were built from it.
 | die | 2,872.24 um | 1,795.20 um | 5,156,245 um2 |
 | core | 2,852.00 um | 1,773.44 um | 5,057,851 um2 |
 
-Release 1.5 is built from a clean checkout: run 017 (runs/017-clean-checkout.rst) is one `make
+Release 1.5 (commit 8305ba5) is signed off and built from a clean checkout: run 017 (runs/017-clean-checkout.rst) is one `make
 signoff` of commit 7cdb9ca with build/ empty, 110 minutes, and its sign-off run printed
 
     SIGNOFF FAIL ris (not signed off): 27 passed; failed: electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
@@ -129,8 +129,10 @@ The own checks ran within run 017's `make signoff`:
 build/views, GDS read-back PASS with 162 masters and 437,381 instances); doc/integration.rst and the
 three pictures under doc/ come from it.
 
-The release run, `signoff run signoff/ris.toml --release -j 8 --out build/signoff/release` on the
-same build with the checkout at the release commit, is reported here in the commit after it.
+Release 1.5 is commit 8305ba5. With the checkout at that commit, `signoff run signoff/ris.toml
+--release -j 8 --out build/signoff/release` on run 017's build printed:
+
+    SIGNOFF PASS ris: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 What is closed since 1.4: the build from a clean checkout (run 015 failed on two SRAM address
 transitions; run 017 signs off), and clk_core insertion is now 3.189 ns at most, under the 3.8 ns aim.
