@@ -47,8 +47,9 @@ runs 010 to 017 were built from it.
 | die | 2,872.24 um | 1,795.20 um | 5,156,245 um2 |
 | core | 2,852.00 um | 1,773.44 um | 5,057,851 um2 |
 
-Release 1.5 (commit 8305ba5) is signed off and built from a clean checkout: run 017 (runs/017-clean-checkout.rst) is one `make
-signoff` of commit 7cdb9ca with build/ empty, 110 minutes, and its sign-off run printed
+Release 1.5 (commit 8305ba5) is signed off and built from a clean checkout: run 017
+(runs/017-clean-checkout.rst) is one `make signoff` of commit 7cdb9ca with build/ empty, 110
+minutes, and its sign-off run printed
 
     SIGNOFF FAIL ris (not signed off): 27 passed; failed: electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
 
