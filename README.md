@@ -47,7 +47,9 @@ runs 010 to 017 were built from it.
 | die | 2,872.24 um | 1,795.20 um | 5,156,245 um2 |
 | core | 2,852.00 um | 1,773.44 um | 5,057,851 um2 |
 
-Release 1.5 (commit 8305ba5) is signed off and built from a clean checkout: run 017
+Release 1.5 (commit 8305ba5) is not signed off. Every check of `signoff` passes on its layout, but one
+of the project's own checks (trunk) fails, so `make signoff` exits with an error, and the block is
+signed off only by one `make signoff` that passes. Release 1.5 is built from a clean checkout: run 017
 (runs/017-clean-checkout.rst) is one `make signoff` of commit 7cdb9ca with build/ empty, 110
 minutes, and its sign-off run printed
 
@@ -56,8 +58,9 @@ minutes, and its sign-off run printed
 Electrical failed only because nothing failed any more under the pending row ris:electrical, which
 then went, and record because the new placement moved three recorded figures by more than 2% (cell
 area, excepted endpoints, wire length). Every other check passed, with setup +0.0228 ns at ss and hold
-+0.0539 ns at ff. The release section below gives the record and release runs on the same build. One
-of the project's own checks (trunk) fails: the clock trunks are not pre-routed on met4 and met5.
++0.0539 ns at ff. The release section below gives the record and release runs on the same build. The
+own trunk check fails (3,034 segments off met4 and met5 or below double width): the clock trunks are
+not drawn on met4 and met5, and `make signoff` stops with an error on it.
 Every open item stands in signoff/pending with its figure. The table below gives each target of the
 specification against its measured result for release 1.5.
 
