@@ -63,9 +63,9 @@ puts $out ""
 # Clock network
 # ============================================================================
 # Buffers, inverters and clock gates pass the clock on. Flip-flops, latches
-# and macros end it. The gate clones sit at the leaves, so a net that drives
-# a gate is a leaf net. Antenna diodes take no part, and any other cell on a
-# clock net is listed apart.
+# and macros end it. A trunk net reaches no sink, so the nets into the gate
+# clones and into the port delay buffers are trunk nets. Antenna diodes take
+# no part, and any other cell on a clock net is listed apart.
 proc load_kind {iterm} {
   set master [[$iterm getInst] getMaster]
   if {[$master isBlock]} {
@@ -133,7 +133,7 @@ foreach port $clock_ports {
           }
         }
       }
-      if {[dict get $kinds sink] > 0 || [dict get $kinds gate] > 0} {
+      if {[dict get $kinds sink] > 0} {
         set class leaf
       } elseif {[dict get $kinds other] > 0 || [dict get $kinds buffer] + [dict get $kinds gate] == 0} {
         set class other

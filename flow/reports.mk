@@ -18,6 +18,7 @@ REPORT_OPENROAD = openroad -no_init -no_splash -exit
 
 # Text that each report must hold when its bad case is applied
 TRUNK_BAD_TEXT       = violation clk_core: segment on met3, 0.300 wide, 12.000 long
+TRUNK_BAD_SPAN       = violation clk_core: segment on met5 only 1.600 wide, 20.000 long
 TRANSITION_BAD_TEXT  = ^  limit 0.001 ns +1$$
 INSERTION_BAD_TEXT   = over 1.000 ns: [1-9]
 UTILIZATION_BAD_TEXT = ^FAIL die aspect 1.55
@@ -96,7 +97,7 @@ trunk-report-bad:
 	@if $(REPORT_ENV) REPORT_CASE=$(CASES)/report_trunk_bad.tcl REPORT_OUT=$(REPORT_DIR)/trunk_bad.txt \
 	  $(REPORT_OPENROAD) -threads 4 flow/report_trunk.tcl > $(REPORT_DIR)/trunk_bad.log 2>&1; then \
 	  echo "trunk report passed with report_trunk_bad.tcl"; exit 1; fi
-	@grep -Eq '$(TRUNK_BAD_TEXT)' $(REPORT_DIR)/trunk_bad.txt || \
+	@grep -Eq '$(TRUNK_BAD_TEXT)' $(REPORT_DIR)/trunk_bad.txt && grep -Eq '$(TRUNK_BAD_SPAN)' $(REPORT_DIR)/trunk_bad.txt || \
 	  { echo "trunk report failed, but not on report_trunk_bad.tcl"; exit 1; }
 	@echo "trunk report failed on report_trunk_bad.tcl"
 
