@@ -14,7 +14,8 @@ set sram_master   sky130_sram_1kbyte_1rw1r_32x256_8
 # ============================================================================
 set cell_library [file join $grade sky130_fd_sc_hd__ss_100C_1v60.lib]
 set sram_library [file join $grade signoff ${sram_master}_TT_1p8V_25C.lib]
-set rc_rules     $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+set rc_kit       $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules     $rc_kit/rules.openrcx.sky130A.max.calibre
 set rc_estimate  $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 foreach input [list $database $cell_library $sram_library $::env(RIS_SDC) $rc_rules $rc_estimate] {
   if {![file isfile $input]} {
@@ -54,8 +55,15 @@ foreach net [$block getNets] {
   }
 }
 if {$routed > $nets / 2} {
-  set parasitics "extracted (OpenRCX)"
+  set parasitics "extracted (OpenRCX, [file tail $rc_rules])"
   set spef [file rootname $report].spef
+
+  # The technology LEF gives cuts no resistance, so the kit's values are set
+  # first, the same as in parasitics.tcl.
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rc_rules
   write_spef $spef
