@@ -23,7 +23,7 @@ set diode_master sky130_fd_sc_hd__diode_2
 set round 0
 while {[check_antennas -report_file $build/reports/5_2_antennas_$round.rpt] > 0 && $round < 3} {
   incr round
-  repair_antennas $diode_master -iterations 1 -diode_only
+  repair_antennas_beside_trunk $diode_master -iterations 1 -diode_only
   detailed_route \
     -output_drc $build/reports/5_2_route_drc_$round.rpt \
     -verbose 1

@@ -345,6 +345,11 @@ if {$eco_mode eq "func"} {
         incr stages -1
       }
     }
+    # A drawn trunk net takes no stage, since no router can reach a
+    # buffer on a fixed wire.
+    if {[[[$leaf findITerm A] getNet] getWireType] eq "FIXED"} {
+      set stages 0
+    }
     for {set stage 1} {$stage <= $stages} {incr stage} {
       set input_net [[$leaf findITerm A] getNet]
       lassign [[$leaf findITerm A] getAvgXY] found x y
@@ -366,6 +371,7 @@ if {$eco_mode eq "func"} {
 # are routed again from a fresh guide.
 foreach port {clk_core pclk} {
   set net [[$block findBTerm $port] getNet]
+  if {[$net getWireType] eq "FIXED"} continue
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   foreach iterm [$net getITerms] {
@@ -453,6 +459,9 @@ foreach net [$block getNets] {
     }
   }
   if {!$dirty} continue
+  if {[$net getWireType] eq "FIXED"} {
+    error "eco: drawn trunk net $name changed its pins or cells"
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -30,7 +30,7 @@ source flow/eco_route.tcl
 proc clear_port_clock_wires {block} {
   foreach port {clk_core pclk} {
     set wire [[[$block findBTerm $port] getNet] getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && [[[$block findBTerm $port] getNet] getWireType] ne "FIXED"} {
       odb::dbWire_destroy $wire
     }
   }
@@ -75,6 +75,10 @@ while {[check_antennas -report_file $build/reports/${stage_out}_$round.rpt] > 0 
     set gate [$block findInst $inst_name]
     if {$net eq "NULL" || $gate eq "NULL"} {
       error "antenna pin $inst_name/$terminal on $net_name not found"
+    }
+    if {[$net getWireType] eq "FIXED"} {
+      puts "antenna pin $inst_name/$terminal on drawn trunk net $net_name left as drawn"
+      continue
     }
     set name eco_antenna_${stage}_[incr diodes]
     set diode [odb::dbInst_create $block $diode_master $name]

@@ -70,6 +70,9 @@ proc eco_detailed_route {block drc_report} {
     }
     foreach name [lsort -unique [lmap net $nets {$net getName}]] {
       set net [$block findNet $name]
+      if {[$net getWireType] eq "FIXED"} {
+        error "eco route: detailed route stopped on $message at drawn trunk net $name"
+      }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }

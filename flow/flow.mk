@@ -62,6 +62,7 @@ $(RIS_BUILD)/1_synth.odb: $(RIS_BUILD)/1_synth.stamp
 # $(call ris_openroad,THREADS)
 ris_openroad = cd $(RIS_ROOT) && \
                RIS_BUILD=$(RIS_BUILD) RIS_SDC=$(RIS_SDC) RIS_GRADE=$(RIS_GRADE) QT_QPA_PLATFORM=offscreen \
+               RIS_TRUNK_DRAWN=$(TRUNK_DRAWN) \
                SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
                openroad -no_init -no_splash -threads $(1) -exit
 RIS_OPENROAD = $(call ris_openroad,$(RIS_CORES))
@@ -92,7 +93,29 @@ $(eval $(call ris_stage,3_5_detail_place,detail_place,3_4_repair))
 $(eval $(call ris_stage,4_1_cts,cts,3_5_detail_place))
 $(eval $(call ris_stage,4_2_cts_repair,cts_repair,4_1_cts))
 $(eval $(call ris_stage,4_3_shift_hold,shift_hold,4_2_cts_repair))
-$(eval $(call ris_stage,5_1_global_route,global_route,4_3_shift_hold))
+# Clock trunk
+# With TRUNK_DRAWN at 1 the trunk nets are drawn on met4 and met5 before the
+# signal route, and the trunk report judges them at once. At 0 they are
+# routed with the signals, as in release 1.5.
+TRUNK_DRAWN ?= 0
+ifeq ($(TRUNK_DRAWN),1)
+RIS_ROUTE_INPUT = 4_4_trunk
+$(RIS_BUILD)/4_4_trunk.stamp: $(RIS_BUILD)/4_3_shift_hold.odb $(RIS_ROOT)/flow/draw_trunk.py \
+                              $(RIS_ROOT)/flow/report_trunk.tcl FORCE
+	$(call write_stamp,4_4_trunk)
+
+$(RIS_BUILD)/4_4_trunk.odb: $(RIS_BUILD)/4_4_trunk.stamp
+	@mkdir -p $(RIS_BUILD)/logs $(RIS_BUILD)/reports
+	cd $(RIS_ROOT) && RIS_BUILD=$(RIS_BUILD) RIS_GRADE=$(RIS_GRADE) \
+	  openroad -python -no_splash -threads 1 flow/draw_trunk.py > $(RIS_BUILD)/logs/4_4_trunk.log 2>&1 || \
+	  { grep -v '^\[WARNING ODB-1003\]' $(RIS_BUILD)/logs/4_4_trunk.log | tail -20; exit 1; }
+	cd $(RIS_ROOT) && REPORT_ODB=$@ REPORT_OUT=$(RIS_BUILD)/reports/4_4_trunk_report.txt QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -threads 4 flow/report_trunk.tcl > $(RIS_BUILD)/logs/4_4_trunk_report.log 2>&1 || \
+	  { tail -n 5 $(RIS_BUILD)/reports/4_4_trunk_report.txt; exit 1; }
+else
+RIS_ROUTE_INPUT = 4_3_shift_hold
+endif
+$(eval $(call ris_stage,5_1_global_route,global_route,$(RIS_ROUTE_INPUT)))
 $(RIS_BUILD)/4_3_shift_hold.stamp: $(RIS_ROOT)/constraints/shift.sdc
 $(eval $(call ris_stage,5_2_route,detail_route,5_1_global_route))
 # The routed database is extracted with sign-off's rules and repaired on

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
-read_db $build/4_3_shift_hold.odb
+read_db $build/[expr {[info exists ::env(RIS_TRUNK_DRAWN)] && $::env(RIS_TRUNK_DRAWN) ? "4_4_trunk" : "4_3_shift_hold"}].odb
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # Fast-corner wire model
@@ -69,8 +69,14 @@ puts "clock trunk nets: [llength $trunks], leaf nets: [llength $leaves]"
 # clock. Without constraints loaded it goes by the net's type, so the leaf
 # nets are typed as signals while this stage routes them, and the clock
 # layers then reach only the trunks.
-foreach net $leaves {
-  $net setSigType SIGNAL
+# With the trunk drawn, the leaf nets stay clocks: repair would otherwise
+# size the gate clones that drive them, and the incremental route stops on
+# the changed trunk nets' wires (GRT removeWireUsage).
+set trunk_drawn [expr {[info exists ::env(RIS_TRUNK_DRAWN)] && $::env(RIS_TRUNK_DRAWN)}]
+if {!$trunk_drawn} {
+  foreach net $leaves {
+    $net setSigType SIGNAL
+  }
 }
 
 # Every net is routed on met1 to met4, the trunks too. With the clock range
@@ -146,7 +152,13 @@ repair_round 0
 # diodes only, so that no net changes layer for an antenna (run 010 had
 # 736 jumpers on 648 nets). In run 010 the diodes came after the last
 # repair and took setup on global-route parasitics from -0.18 to -0.42 ns.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
+#
+# With the trunk drawn this repair is left to the routed stages: it destroys
+# every wire when it ends, and a drawn wire attached again afterwards stops
+# the next incremental route (GRT removeWireUsage on its met5).
+if {!$trunk_drawn} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
+}
 check_placement -verbose
 
 repair_round 1

@@ -72,3 +72,41 @@ proc um {value} {
 proc dbu {value} {
   return [ord::microns_to_dbu $value]
 }
+
+# Antenna repair beside a drawn trunk
+# The trunk nets carry fixed wires and are dont_touch, and repair_antennas
+# stops on them (ODB-0373). It also destroys every net's wire when it ends,
+# the fixed ones too. The trunk wires are therefore detached for the repair
+# and attached again, and the diodes that it puts on the trunk nets are
+# taken off, since no router can reach a fixed net.
+proc repair_antennas_beside_trunk {args} {
+  set block [ord::get_db_block]
+  set drawn {}
+  foreach net [$block getNets] {
+    if {[$net getWireType] eq "FIXED" && [$net isDoNotTouch] && [$net getWire] ne "NULL"} {
+      $net setDoNotTouch 0
+      set wire [$net getWire]
+      $wire detach
+      lappend drawn [list $net $wire]
+    }
+  }
+  repair_antennas {*}$args
+  set removed 0
+  foreach item $drawn {
+    lassign $item net wire
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+    $net setWireType FIXED
+    $net setDoNotTouch 1
+  }
+  puts "antenna repair: [llength $drawn] drawn trunk nets kept, $removed diodes taken off them"
+}
