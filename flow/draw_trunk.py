@@ -220,8 +220,9 @@ def nearest_row(x, y):
 # ============================================================================
 # Pin access points
 # ============================================================================
-# The stack starts on the pin's met1 where the cell gives it one, else on
-# li1 with room for the contact. The met1 pads stay clear of the rails.
+# The stack starts on the pin's met1 where the cell gives it one, since its
+# li1 then carries the cell's own contacts, else on li1 with room for the
+# contact. The met1 pads stay clear of the rails.
 def pin_candidates(iterm):
     inst = iterm.getInst()
     transform = inst.getTransform()
@@ -239,7 +240,7 @@ def pin_candidates(iterm):
             ys = sorted(corner.y() for corner in corners)
             shapes[layer.getName()].append((xs[0], ys[0], xs[1], ys[1]))
     low, high = box.yMin() + 510, box.yMax() - 510
-    for layer, margin_x, margin_y in (("met1", 160, 130), ("li1", 85, 165), ("li1", 165, 85)):
+    for layer, margin_x, margin_y in (("met1", 0, 0), ("li1", 85, 165), ("li1", 165, 85)):
         found = []
         for rect in shapes[layer]:
             x0, x1 = rect[0] + margin_x, rect[2] - margin_x
