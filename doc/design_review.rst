@@ -232,7 +232,61 @@ gated and ungated registers balanced within 0.06 ns on average.
 |      | and one depth for every register.  |          |                                |                          |
 +------+------------------------------------+----------+--------------------------------+--------------------------+
 
-4 Points found sound
+4 Drawn trunk review
+====================
+
+Specification sections 11.5 and 12 (trunk nets, drawn trunk and later stages) were reviewed before the
+first drawing reached the routers, by a reading that had no part in them and that worked only from the
+requirements, the sections and the kit's LEF, Liberty and rule files. Its findings U1 to U9 are listed
+below with the run that covers each. It found sound the slot of 12.0 um with 4.4 um to each strap, the
+doubled widths and spacings, the via4 pads against the column pitch of 1.84 um, the row spacing of
+four columns, the drop limits against the antenna ratio, the position of the clock pin, the count of
+480 trunk nets with 4,582 loads, and trunk transitions of 0.42 ns to 0.43 ns at ss against 0.5 ns.
+
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| ID   | Failing case                       | Severity | Fix                            | Covered by               |
++======+====================================+==========+================================+==========================+
+| U1   | A clkbuf_2 write-clock stage has   | high     | Open. The stages are to be     | run 018 (the stage pins  |
+|      | trunk nets on A and X, and its     |          | built from clkbuf_4, whose     | are among the unplaced   |
+|      | pins put the two stacks at most    |          | pins stand 1.88 um apart, with |  drops)                  |
+|      | 1.13 um apart, inside the 1.2 um   |          | the same gate area.            |                          |
+|      | rule. No move of the cell helps.   |          |                                |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| U2   | With the trunk drawn, the routed   | high     | Open. A stage must be drawn by | not run (run 018 stopped |
+|      | repair adds no write-clock stage,  |          | the drawing script, which the  | before the routed        |
+|      | and run 010's write ports missed   |          | repair does not yet call.      | repair)                  |
+|      | by 0.871 ns before such stages.    |          |                                |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| U3   | A via4 pad of 1.18 um on a drop    | medium   | The drawing keeps 0.6 um from  | run 018 (drawing stage)  |
+|      | 1.2 um from another net's drop     |          | every pad to another net's     |                          |
+|      | leaves 0.31 um, half the double    |          | met4 (1.49 um between centres) |                          |
+|      | spacing.                           |          | and the section says so.       |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| U4   | A clkbuf_8 leaf with 30 packed     | medium   | None. Sign-off measures the    | run 017 sign-off         |
+|      | scan flops was estimated at        |          | clock pins at tt: 121 ps at    | (clocks)                 |
+|      | 0.164 ns at tt, over 150 ps.       |          | most.                          |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| U5   | Two repair rounds of four stages   | medium   | Open. The rounds add no stage  | not run                  |
+|      | each would take a write clock from |          | while the trunk is drawn (U2). |                          |
+|      | 2.80 ns to 4.14 ns.                |          |                                |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| U6   | With TRUNK_DRAWN at 0 the trunk    | medium   | The trunk report fails on such | run 017 (trunk report    |
+|      | report fails on every build.       |          | a build, and the row stays in  | FAIL), signoff/pending   |
+|      |                                    |          | signoff/pending.               |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| U7   | The met3 patch of 0.32 um is       | low      | The patch is 0.80 um by        | run 018 (drawing stage)  |
+|      | narrower than the via2 pad of      |          | 0.34 um.                       |                          |
+|      | 0.33 um.                           |          |                                |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| U8   | Metal fill on met5 keeps 3.0 um    | low      | None needed. The fill stage    | flow/fill.tcl            |
+|      | from other shapes, under 3.2 um.   |          | places filler cells only, and  |                          |
+|      |                                    |          | no metal fill.                 |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+| U9   | 27 mV is 1.69% of the 1.60 V rail  | low      | None. Run 017 read 7.52 mV,    | run 017 sign-off (ir)    |
+|      | of the slow corner.                |          | under 1.5% of either supply.   |                          |
++------+------------------------------------+----------+--------------------------------+--------------------------+
+
+5 Points found sound
 ====================
 
 The readings also checked the following points and found them sound:

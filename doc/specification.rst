@@ -742,9 +742,11 @@ met4 at double width from the pin onwards, and each root buffer sits against its
 ---------------
 
 The grid has met1 rails, vertical met4 straps and horizontal met5 straps. A macro grid joins met5 to the
-supply rings of each SRAM (vccd1 and vssd1 on VDD and VSS). The straps leave met4 tracks free for the
-clock trunks at double width and double spacing. Every net, clock trunks included, uses met1 to met4,
-and met5 carries only the power straps.
+supply rings of each SRAM (vccd1 and vssd1 on VDD and VSS). The straps are 1.6 um wide. On met4 a strap
+stands every 13.495 um (a pitch of 26.99 um for each supply), and on met5 every 13.6 um (27.2 um for
+each supply), so that the slot between two met5 straps is 12.0 um wide. Signals use met1 to met4. Met5
+carries the straps and the clock trunk (section 12.2), one trunk wire of 3.2 um in the middle of a slot,
+4.4 um from each strap.
 
 The supply enters at the west and east ends of the met5 straps, where the controller top joins them,
 and these points are the sources for the IR-drop check. The requirement of 3% static drop per rail
@@ -817,25 +819,21 @@ the nets that the round had touched moved the worst setup by 0.072 ns.
 12 Clock tree
 =============
 
-The clock trunk, from the root to the last buffer level above the leaves, is routed at double width
-and double spacing. On met4 that is 0.60 um width and 0.60 um spacing, and on met5 it would be 3.20 um
-and 3.20 um (twice the kit minimum of 0.30 um and 1.60 um). The trunk nets carry this as a non-default
-rule. The trunks are routed on met4, with the signals on met1 to met4 below them, and met5 is left to
-the power straps: while the global router's clock range reached met5, it also gave signal nets guides
-on met5, though their own range ended at met4 (492 nets in the global-route trial after run 010, and
-524 nets with met5 wire in run 010, one of them shorted to a VSS strap).
+The clock trunk is routed at double width and double spacing: 0.60 um width and 0.60 um spacing on
+met4, and 3.20 um and 3.20 um on met5 (twice the kit minimum of 0.30 um and 1.60 um). The trunk nets
+carry this as the non-default rule clock_trunk. The trunk nets and their wires are defined in
+section 12.1 and 12.2.
 
 The clk_core pin is on the south edge in a channel beside macro B2, which covers the die centre. The
 channels on the two sides of B2 lie equally near the centre, 269.7 um west and 270.1 um east of it, and
 the pin takes the east one, between B2 and B3, on the egress side. Its met4 box spans x = 1,705.84 um
 to 1,706.44 um and y = 0 to 2.00 um, so the pin is centred at x = 1,706.14 um, 270.0 um east of the
-die centre at x = 1,436.12 um. The pclk pin has the same x on the north edge. The trunk rises on met4 in
-that channel to the central band, runs west and east along the middle of the band, and branches in
-the channels into the outer bands, all on met4. The west end of the core (x = 10.12 um) lies
-1,696 um from the pin and the east end (x = 2,862.12 um) 1,156 um, so the junction of the two arms is
-placed west of the pin, midway between the outermost branches. These positions are read from the layout
-of run 008, which run 009 repeated exactly. The pclk tree
-serves only the bridge and the irq register.
+die centre at x = 1,436.12 um. The pclk pin has the same x on the north edge. The trunk climbs from the
+pin on met4 in that channel to the central band, runs west and east along the middle of the band, and
+branches in the channels into the outer bands. The west end of the core (x = 10.12 um) lies 1,696 um
+from the pin and the east end (x = 2,862.12 um) 1,156 um, so the junction of the two arms is placed
+west of the pin, midway between the outermost branches. These positions are read from the layout of
+run 008, which run 009 repeated exactly. The pclk tree serves only the bridge and the irq register.
 
 The clk_core tree is placed by the flow's own script rather than by the tree builder. The stock
 builder's binary H-tree put eight cells between the pin and an ungated register, on levels that carried
@@ -868,12 +866,8 @@ gate and the scan enable of one of its own registers, so that the scan-enable le
 macro clock pins sit at the leaf level, because a shallower macro tree clocked them about 2.5 ns ahead
 of the registers in the first layouts.
 
-The trunk nets are the nets that drive only clock buffers and inverters. These are the root, arm and
-branch nets, the group nets whose leaves are all clkbuf_8, and the leaf nets that drive only a port
-delay buffer. They carry the trunk rule and are routed on met4. Every other group and leaf
-net is routed with the signals on met1 to met4. The sign-off limit on register clock pins is 150 ps at
-the typical corner, and the leaf loads of 60 fF or less on a clkbuf_8, or 16 registers on a clone, meet
-it.
+The sign-off limit on register clock pins is 150 ps at the typical corner, and the leaf loads of 60 fF
+or less on a clkbuf_8, or 16 registers on a clone, meet it.
 
 The port budgets count from the mean arrival at the clk_core registers, and sign-off holds the port
 registers within 0.5 ns of it. Every leaf whose port registers arrive more than 0.2 ns before the mean
@@ -911,6 +905,102 @@ port registers         -0.20 to 0.20 ns
 The limit is 4.0 ns to every flip-flop and macro clock pin at the slow corner with derates, and the
 tree aims at 3.8 ns so that extraction and repair keep 0.2 ns. The stock tree of run 009 was estimated
 at 4.27 ns on the same placement and reached 4.602 ns at sign-off.
+
+12.1 Trunk nets
+---------------
+
+A trunk net is a net of the clk_core or pclk tree that reaches no flip-flop, latch or macro clock pin.
+The trunk runs from each clock port to the inputs of the cells that drive the sinks. The gate clones
+and the clkbuf_8 leaf drivers both stand at the last level above the registers, so the group nets
+that feed them are trunk nets, and so are the nets into the port delay buffers and between the SRAM
+write-clock stages. An antenna diode on a trunk net takes no part in the count. The table below gives
+the trunk nets of the tree of run 017, counted on its clock-tree database.
+
+========================================  =====  =====  ==============================================
+Nets                                      Count  Loads  Driver
+========================================  =====  =====  ==============================================
+clock port nets                           2      2      clk_core and pclk pins
+root and arm nets                         4      63     clkinv_16
+branch nets                               60     364    clkbuf_16 on the spine
+group nets                                364    4,088  clkbuf_16 among the leaves
+pclk group net                            1      16     clkbuf_16
+nets into port delay buffers              35     35     clkbuf_8
+SRAM write-clock stage nets               14     14     clkbuf_2
+total                                     480    4,582
+========================================  =====  =====  ==============================================
+
+Every other net of the two trees is a leaf net and is routed with the signals on met1 to met4.
+
+12.2 Drawn trunk
+----------------
+
+The trunk is drawn by a flow stage of its own after the tree is placed, legalized and repaired for
+hold in shift mode, and before the signal global route (flow/draw_trunk.py). Met5 carries the east-west
+spans and met4 the north-south ones. The met5 spans lie on rows, one row in the middle of each slot
+between two met5 straps (129 rows), and the met4 spans on columns at a pitch of 1.84 um, two met4
+tracks, so that the via4 pads of two neighbouring columns stay 0.66 um apart. A column is closed where a
+wire or via4 pad on it would come within 0.6 um of a met4 strap, a macro or a clock pin.
+
+Each trunk pin gets a via stack at the pin: mcon, via, via2 and via3 from li1 (or from the pin's own
+met1 where the cell has one) up to met4, with a met3 patch of 0.80 um by 0.34 um for the layer's minimum
+area. From the stack a met4 drop at 0.6 um runs to a row, after a sideways step on met4 of up to three
+column pitches where the pin's own line is taken. A via4 joins the drop to met5 at the row, and a met5
+stub leads to the nearest column. The drop is the only met4 on the gate until met5 is etched, because
+the columns of the net join the rows by via4 at both ends and touch no drop. Its length is therefore
+held to the gate's antenna ratio: the kit allows a met4 side area of 400 times the gate area, and at
+70% of that a drop may run 35 um on a clkbuf_2 input, 70 um on a clkbuf_8 and 141 um on a clkbuf_16.
+Within that a drop reaches at most eight rows, and it takes a row where its own net already runs where
+it can.
+
+The nets are routed on the grid of rows and columns by an A* search, the shortest nets first, and each
+pin joins the tree of its net at the nearest point. A met4 step costs 0.8 times its length and a met5
+step its length, so that the nets run north-south on met4 and take the rows only where they must. A row
+keeps the met5 of two nets at least four columns (7.36 um) apart, which leaves 4.16 um between the
+3.2 um wires. The met4 of two different nets, drops, via4 pads and columns alike, keeps 0.6 um apart,
+so that a drop stands 1.49 um from the centre of another net's via4 pad.
+
+The levels take their tracks as follows.
+
+=====================  ============================================================================
+Level                  Tracks
+=====================  ============================================================================
+climb                  met4 from the clk_core pin up the channel between B2 and B3 to the first row
+spine and arms         met5 rows in the middle of the central band, near y = 897.6 um
+branches               met4 columns in the channels and edge margins into the outer bands, met5
+                       rows over the macros
+group nets             met5 rows over the logic, met4 drops to each leaf driver and clone
+SRAM clock stages      drops of at most 35 um and short met5 spans beside the macro's clock pin;
+                       a clkbuf_2 stage has trunk pins 1.13 um apart at most, too close for two
+                       drops, so the stages are to be built from clkbuf_4 (design review U1)
+=====================  ============================================================================
+
+A cell on a trunk net must stand where its stacks and its drops keep 0.6 um from every met4 strap. No
+stack of another net may lie within 1.2 um of its stacks in x and 6 um in y, since two drops could
+then not pass, and the stacks of at most two other nets may lie within 7.36 um in x and one row slot
+(13.6 um) in y, since each net needs its own stretch of a row there. A stack takes the middle of the pin's
+largest shape. A cell that fails either moves to the nearest free sites that pass, up to 80 sites
+along its row or five rows up or down, so that no other cell moves. A cell whose only trunk pin finds
+no row after the route moves once more in the same way to a place where it does. Every cell on a trunk
+net is then fixed (FIRM), so that no later legalization moves it.
+
+The trunk wires are written as FIXED wires with the trunk rule. The detailed router reads a fixed wire
+at the layer's default width and ignores its rule, so every met4 shape of the trunk also carries a met4
+obstruction 0.6 um wider on each side, which holds the signal route at the trunk's spacing and which
+the global router counts against the capacity of its gcells. Met5 needs none, because no signal reaches
+it. The stage fails if any trunk pin is left unconnected, and lists each such pin.
+
+The drawn trunk is built when the make variable TRUNK_DRAWN is 1. Until a clean build signs off with
+it, the flow routes the trunk nets with the signals, as in release 1.5 (run 017).
+
+12.3 Later stages
+-----------------
+
+Every later stage (the repair at global route, the shift hold repair, the routed repair rounds, the
+antenna stages and the fill) leaves the trunk nets and cells as drawn. The nets and cells are
+dont_touch, the wires are FIXED and the cells FIRM. A stage that would put a cell on a trunk net (a
+write-clock stage, a port delay buffer) must draw its new nets with the same script, and the routed
+repair therefore adds no write-clock stage while the trunk is drawn. The antenna repairs leave the
+trunk nets alone, since the drop lengths of section 12.2 hold their ratio.
 
 13 Timing budget
 ================
