@@ -137,11 +137,16 @@ for net in block.getNets():
             elif layer == "met5":
                 straps5.append(rect)
 
+# The macros' met4 pins reach their edges, and the signal route reaches them
+# from outside, so the trunk's met4 and its obstructions keep clear of a
+# macro by a further MACRO_CLEAR.
+MACRO_CLEAR = 1200
 macros = []
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         box = inst.getBBox()
-        macros.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        macros.append((box.xMin() - MACRO_CLEAR, box.yMin() - MACRO_CLEAR,
+                       box.xMax() + MACRO_CLEAR, box.yMax() + MACRO_CLEAR))
 blocked4 = straps4 + macros
 for port in ("clk_core", "pclk"):
     for bpin in block.findBTerm(port).getBPins():
@@ -539,6 +544,20 @@ def drop_limit(item):
     return int(1000 * SIDE_RATIO * area / (2 * THICKNESS4))
 
 
+# The met5 stub leads to a column at least STUB_CLEAR from the drop, so that
+# a column of the net passing the row never touches the drop on met4: the
+# gate then carries its drop alone until met5 (antenna ratio), and the two
+# via4 pads keep the layer's spacing.
+STUB_CLEAR = 1500
+
+
+def stub_column(x):
+    index = nearest_column(x)
+    choices = [column for column in range(index - 2, index + 3)
+               if 0 <= column < len(columns) and abs(columns[column] - x) >= STUB_CLEAR]
+    return min(choices, key=lambda column: abs(columns[column] - x))
+
+
 def choose_row(net, item):
     x, y = item["x"], item["y"]
     nearby = sorted(range(len(rows)), key=lambda index: abs(rows[index] - y))[:2 * DROP_ROWS]
@@ -551,7 +570,7 @@ def choose_row(net, item):
             continue
         for jog in JOGS:
             x2 = x + jog
-            column = nearest_column(x2)
+            column = stub_column(x2)
             low, high = min(y, rows[row]), max(y, rows[row])
             pad = (rows[row] - PAD4, rows[row] + PAD4)
             jog_rect = (min(x, x2) - WIDTH4 // 2, max(x, x2) + WIDTH4 // 2, y - WIDTH4 // 2, y + WIDTH4 // 2)
