@@ -59,8 +59,9 @@ Electrical failed only because nothing failed any more under the pending row ris
 then went, and record because the new placement moved three recorded figures by more than 2% (cell
 area, excepted endpoints, wire length). Every other check passed, with setup +0.0228 ns at ss and hold
 +0.0539 ns at ff. The release section below gives the record and release runs on the same build. The
-own trunk check fails (3,034 segments off met4 and met5 or below double width): the clock trunks are
-not drawn on met4 and met5, and `make signoff` stops with an error on it.
+own trunk check fails (3,034 segments of 167 trunk nets off met4 and met5 or below double width, as
+the report then counted them): the clock trunks are not drawn on met4 and met5, and `make signoff`
+stops with an error on it.
 Every open item stands in signoff/pending with its figure. The table below gives each target of the
 specification against its measured result for release 1.5.
 
@@ -72,9 +73,22 @@ and the routed repair finds the nets that it splits for slew by their odb names 
 The flow built the same clock-tree and global-route databases (same MD5) in a clean build of e9195d1,
 a trial checkout and run 017.
 
-The own transition report extracts with the platform's pattern rules, not with the kit's maximum-RC
-rules that sign-off uses at ss. On e9195d1's layout it passed at ss where sign-off read one pin at
-1.039 ns (runs/017-clean-checkout.rst); in run 017 both pass. That weakness of the report is open.
+The own transition and insertion reports now extract with sign-off's rules (maximum RC at ss, the
+kit's typical rules at tt, minimum RC at ff). On e9195d1's layout the transition report now fails at
+ss on the pin that sign-off read at 1.039 ns, where the report with the platform's pattern rules had
+passed. On run 017's layout the transition report passes at every corner, and the insertion report
+reads clk_core at 2.619 ns to 3.497 ns at ss (3.189 ns at most with the pattern rules).
+
+A trunk net is now every net of the clk_core and pclk trees that reaches no flip-flop, latch or macro
+clock pin (specification section 12.1). Run 017's layout has 480 of them, and the trunk report
+finds 13,136 of their segments off met4 and met5 or below double width. The flow can draw the trunk
+on met4 and met5 by script before the signal route (specification section 12.2), when make is given
+TRUNK_DRAWN=1. That stage is not yet complete: in run 018, its first trial on run 017's clock-tree
+database, it leaves 135 of 5,062 trunk pins without a connection, mostly where the drops of
+neighbouring nets close every row within reach (runs/018-drawn-trunk.rst). On an earlier drawing of
+the same trial the global router left the drawn nets alone without overflow, and the detailed router
+routed round them to two markers. Until a clean build signs off with the drawn trunk, the flow
+builds release 1.5's layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -88,9 +102,9 @@ rules that sign-off uses at ss. On e9195d1's layout it passed at ss where sign-o
 | Starting utilization, aspect ratio | 45%, 1.6:1 | 45.01% (run 007), aspect 1.6000, 2,872.24 x 1,795.20 um die | run 017, make utilization-report |
 | Routed utilization (cells, taps and macros) | at most 60% | 50.51% | run 017, make utilization-report |
 | Global-route overflow | 0 | 0 | run 017 global route log |
-| clk_core insertion delay, ss with derates | 4.0 ns (3.8 ns aim) | 2.435 ns to 3.189 ns | run 017, make insertion-report |
-| Clock trunks on met4 and met5 at double width | every segment | 3,034 segments off (70.4 mm on met1 to met3) | run 017, make trunk-report |
-| Transition violations against the grade limits | 0 | 0 at ss, tt and ff (the report's own extraction, see above) | run 017, make transition-report |
+| clk_core insertion delay, ss with derates | 4.0 ns (3.8 ns aim) | 2.619 ns to 3.497 ns (maximum-RC extraction) | run 017, make insertion-report at 6bc5eac |
+| Clock trunks on met4 and met5 at double width | every segment of the 480 trunk nets | 13,136 segments off | run 017, make trunk-report at 6bc5eac |
+| Transition violations against the grade limits | 0 | 0 at ss, tt and ff (worst address pin 0.040 ns at ss) | run 017, make transition-report at db77d3e |
 | Scan shift through every chain | 8 chains | 8 of 8, 8,630 flops | run 017, make scan-sim |
 | Control outputs known after reset | all | 12 of 12 | run 017, make reset-sim |
 | Setup WNS, ss_100C_1v60 (func, shift) | not negative | +0.0228 ns, +5.938 ns in shift | run 017 record run |
@@ -138,11 +152,12 @@ Release 1.5 is commit 8305ba5. With the checkout at that commit, `signoff run si
 
     SIGNOFF PASS ris: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-What is closed since 1.4: the build from a clean checkout (run 015 failed on two SRAM address
-transitions; run 017 signs off), and clk_core insertion is now 3.189 ns at most, under the 3.8 ns aim.
-What is open, each with a row in signoff/pending: 3,034 trunk segments off met4 or below double width
-(the own trunk report fails), the surviving ingress reset mutant, and the diodes-only antenna repair
-(13,551 diodes). The own transition report's extraction is weaker than sign-off's at ss (Status).
+What is closed since 1.4: the build from a clean checkout passes every check of `signoff` (run 015
+failed on two SRAM address transitions), and clk_core insertion is 3.189 ns at most with the pattern
+rules (3.497 ns with the maximum-RC rules that the report now uses), under the 3.8 ns aim. What is
+open, each with a row in signoff/pending: the trunk segments off met4 and met5 or below double width
+(the own trunk report fails, so release 1.5 is not signed off), the surviving ingress reset mutant,
+and the diodes-only antenna repair (13,551 diodes).
 
 To rebuild the release from a clean checkout:
 
@@ -464,7 +479,7 @@ design to the floorplan and scan targets. Other targets:
 | make floorplan | floorplan, macros, pins, taps and power grid |
 | make place | scan swap, global placement, chain stitching, repair, detailed placement |
 | make cts | clock gate clones, clock trees, setup and hold repair, hold repair in shift mode |
-| make route | global route and repair, detailed route with the trunk rule, antenna repair on the routed wires |
+| make route | global route and repair, detailed route with the trunk rule, antenna repair on the routed wires; with TRUNK_DRAWN=1 the trunk is drawn first (build/ris/4_4_trunk.odb) |
 | make eco | four rounds of repair of the routed database, each on the extraction of the database before it and its one-corner SRAM write-port slacks: slew splits, sizing, SRAM write-clock delay, hold, a last round of shift-mode hold, and a route of the changed nets with antenna diodes (build/ris/5_3_eco.odb to 5_6_antennas.odb) |
 | make gds | filler, build/ris/final.odb, final.def, final.v and final.gds |
 | make signoff | everything to GDS, then `signoff run signoff/ris.toml` and the project's own checks below |
@@ -472,7 +487,7 @@ design to the floorplan and scan targets. Other targets:
 | make integration-tables | writes the timing tables of doc/integration.rst from build/views and the last sign-off run |
 | make reset-sim | four-state reset simulation of the synthesized netlist in Icarus |
 | make scan-sim | shift through all eight chains of the routed netlist in Icarus |
-| make trunk-report | every clock trunk segment on met4 or met5 at double width |
+| make trunk-report | every segment of the trunk nets on met4 or met5 at double width |
 | make transition-report | transitions against the grade limits at every corner |
 | make insertion-report | clock latency to every flip-flop and macro clock pin at the slow corner |
 | make utilization-report | die, core and utilization |
