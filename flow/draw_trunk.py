@@ -54,6 +54,8 @@ CLEAR4 = PAD4 + SPACE4
 ROW_ZONE = 3
 VERTICAL_WEIGHT = 0.8
 MOVE_SITES = 80
+AGAIN_SITES = 200
+AGAIN_RISES = 10
 STACK_WINDOW = 6000
 CROWD_X = 7360
 CROWD_Y = 13600
@@ -394,17 +396,17 @@ def move_clear(name, inst):
     return move_to(name, inst, True)
 
 
-def move_to(name, inst, free, accept=None):
+def move_to(name, inst, free, accept=None, sites=None, rises=5):
     origin_x, origin_y = inst.getLocation()
     orient = inst.getOrient()
     box = inst.getBBox()
     width = box.xMax() - box.xMin()
-    others = []
-    for rise in (0, 1, -1, 2, -2, 3, -3, 4, -4, 5, -5):
+    sites = sites or MOVE_SITES
+    for rise in sorted(range(-rises, rises + 1), key=abs):
         y = box.yMin() + rise * row_height
         if y not in row_spans:
             continue
-        for step in sorted(range(-MOVE_SITES, MOVE_SITES + 1), key=abs):
+        for step in sorted(range(-sites, sites + 1), key=abs):
             if rise == 0 and step == 0:
                 continue
             x = origin_x + step * site
@@ -770,7 +772,7 @@ for failure in list(failures):
         return True
 
     inst.setPlacementStatus("PLACED")
-    moved_again = move_to(inst.getName(), inst, True, accept)
+    moved_again = move_to(inst.getName(), inst, True, accept, AGAIN_SITES, AGAIN_RISES)
     inst.setPlacementStatus("FIRM")
     if not moved_again:
         continue
