@@ -6,6 +6,7 @@ RIS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 RIS_BUILD ?= $(RIS_ROOT)/build/ris
 RIS_GRADE ?= $(RIS_ROOT)/build/grade
 RIS_CORES  = 8
+TRUNK_DRAWN ?= 0
 # The detailed router, its antenna rounds and the repair of the routed
 # database run on 12 threads, the count that run 008 used; every other
 # stage on RIS_CORES.
@@ -97,7 +98,6 @@ $(eval $(call ris_stage,4_3_shift_hold,shift_hold,4_2_cts_repair))
 # With TRUNK_DRAWN at 1 the trunk nets are drawn on met4 and met5 before the
 # signal route, and the trunk report judges them at once. At 0 they are
 # routed with the signals, as in release 1.5.
-TRUNK_DRAWN ?= 0
 ifeq ($(TRUNK_DRAWN),1)
 RIS_ROUTE_INPUT = 4_4_trunk
 $(RIS_BUILD)/4_4_trunk.stamp: $(RIS_BUILD)/4_3_shift_hold.odb $(RIS_ROOT)/flow/draw_trunk.py \
