@@ -6,7 +6,7 @@ make variable TRUNK_DRAWN). It ran outside make, in a build folder of its own, o
 database of run 017 (build/ris/4_3_shift_hold.odb of the clean checkout of 7cdb9ca): the drawing
 stage, then flow/global_route.tcl and flow/detail_route.tcl as the make stages run them. The trial
 was repeated as each fault below was found and fixed. The drawing figures are those of the stage at
-commit e062d82, and the route figures those of the last route pass, which ran on the drawing of
+commit f1e39f1, and the route figures those of the last route pass, which ran on the drawing of
 commit 3f627ae. It is the first of the three drawings
 that the trunk item allows before release 1.6 is given up.
 
@@ -15,22 +15,23 @@ Drawing stage
 
 The stage finds the 480 trunk nets of section 12.1 with 5,062 pins (480 drivers, 2 of them the clock
 ports, and 4,582 loads). It lays 129 met5 rows between the 130 met5 straps and 1,548 met4 columns,
-moves 1,501 of the trunk cells to free sites clear of the 572 met4 strap pieces and of each other's
+moves 1,502 of the trunk cells to free sites clear of the 572 met4 strap pieces and of each other's
 stacks, and leaves 30 cells where no free place passed. It runs in about 15 s on one thread.
 
 ::
 
     trunk nets 480
     rows 129, columns 1548, met4 straps 572, met5 straps 130
-    cells moved clear of the met4 straps 1501, left in place 30
-    cells placed again to reach a row 15
-    routing failures 135, rows refused for {'other drops': 13791, 'straps or macros': 10889, 'met5 row': 9033}
-    met4 obstructions 12677
+    cells moved clear of the met4 straps 1502, left in place 30
+    cells placed again to reach a row 34
+    routing failures 119, rows refused for {'other drops': 19289, 'straps or macros': 13324, 'met5 row': 13574}
+    met4 obstructions 12770
 
-135 pins on 86 nets found no connection, 123 of them no row that their drop could reach within the
-antenna limit and 12 no path from their row to the rest of the net. The stage therefore fails, as it
-must. The pins are 84 inputs of buffers (mostly group buffers on the branch nets), 25 clone CLK pins,
-22 buffer outputs and 4 inverter outputs. The drawing of 3f627ae, which the routers saw, left 126
+119 pins on 80 nets found no connection, most of them no row that their drop could reach within the
+antenna limit and a few no path from their row to the rest of the net. The stage therefore fails, as
+it must. The pins are 87 inputs of buffers (mostly group buffers on the branch nets, which have a
+second trunk pin and so cannot move again), 4 clone CLK pins, 24 buffer outputs and 4 inverter
+outputs; 28 of them are pins of the write-clock stages. The drawing of 3f627ae, which the routers saw, left 126
 pins on 81 nets unconnected, and its wires measured 127.4 mm on met4 and 57.9 mm on met5 in the trunk
 report (make trunk-report on the drawn database; its only findings were the nets that had no pin
 drawn). Of the row refusals the largest share is the drops and
@@ -57,6 +58,7 @@ cells placed again for a pin without a row                  90            14
 at most two other nets' stacks within a row stretch         92            21
 pins with met1 of their own stacked from it                 126           30
 stub to a column 1.5 um from the drop, macros 1.2 um wider  135           30
+a cell with one trunk pin moves up to 200 sites again       119           30
 =========================================================  ============  ===================
 
 A version that let pins join their net's met4 columns directly needed fewer rows but found fewer

@@ -84,7 +84,7 @@ clock pin (specification section 12.1). Run 017's layout has 480 of them, and th
 finds 13,136 of their segments off met4 and met5 or below double width. The flow can draw the trunk
 on met4 and met5 by script before the signal route (specification section 12.2), when make is given
 TRUNK_DRAWN=1. That stage is not yet complete: in run 018, its first trial on run 017's clock-tree
-database, it leaves 135 of 5,062 trunk pins without a connection, mostly where the drops of
+database, it leaves 119 of 5,062 trunk pins without a connection, mostly where the drops of
 neighbouring nets close every row within reach (runs/018-drawn-trunk.rst). On an earlier drawing of
 the same trial the global router left the drawn nets alone without overflow, and the detailed router
 routed round them to two markers. Until a clean build signs off with the drawn trunk, the flow
