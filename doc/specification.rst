@@ -980,7 +980,8 @@ then not pass, and the stacks of at most two other nets may lie within 7.36 um i
 (13.6 um) in y, since each net needs its own stretch of a row there. A stack takes the middle of the pin's
 largest shape. A cell that fails either moves to the nearest free sites that pass, up to 80 sites
 along its row or five rows up or down, so that no other cell moves. A cell whose only trunk pin finds
-no row after the route moves once more in the same way to a place where it does. Every cell on a trunk
+no row after the route moves once more, to free sites up to 200 sites along its row or ten rows away
+where it does. Every cell on a trunk
 net is then fixed (FIRM), so that no later legalization moves it.
 
 The trunk wires are written as FIXED wires with the trunk rule. The detailed router reads a fixed wire
@@ -1000,7 +1001,12 @@ antenna stages and the fill) leaves the trunk nets and cells as drawn. The nets 
 dont_touch, the wires are FIXED and the cells FIRM. A stage that would put a cell on a trunk net (a
 write-clock stage, a port delay buffer) must draw its new nets with the same script, and the routed
 repair therefore adds no write-clock stage while the trunk is drawn. The antenna repairs leave the
-trunk nets alone, since the drop lengths of section 12.2 hold their ratio.
+trunk nets alone, since the drop lengths of section 12.2 hold their ratio. With the trunk drawn, the
+global-route stage places no diodes: its repair_antennas destroys every net's wire when it ends, the
+drawn ones too, and a drawn wire attached again stops the next incremental route. The diodes of the
+signal nets then come from the antenna rounds after the detailed route, where the drawn wires are
+detached for the repair and attached again. The leaf nets stay clocks through the global-route
+stage, so that its repair does not size the gate clones on the drawn nets.
 
 13 Timing budget
 ================
