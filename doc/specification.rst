@@ -990,6 +990,14 @@ obstruction 0.6 um wider on each side, which holds the signal route at the trunk
 the global router counts against the capacity of its gcells. Met5 needs none, because no signal reaches
 it. The stage fails if any trunk pin is left unconnected, and lists each such pin.
 
+The drawn nets were timed once, on the global-route database of run 018's trial: the drawn nets
+extracted with the kit's maximum-RC rules and every other net on placement estimates, at ss with the
+constraints' derates. The clk_core registers then arrive at 1.574 ns to 2.560 ns (mean 2.108 ns),
+against 2.476 ns to 3.159 ns (mean 2.897 ns) on the same database with every net estimated. The met5
+spans' low resistance and the shorter trunk wires give most of the difference, but the trial's
+drawing left pins unconnected, whose nets then carry less wire, so the figure is low. The port-register
+spread and the tt and ff corners were not estimated.
+
 The drawn trunk is built when the make variable TRUNK_DRAWN is 1. Until a clean build signs off with
 it, the flow routes the trunk nets with the signals, as in release 1.5 (run 017).
 

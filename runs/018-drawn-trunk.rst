@@ -70,7 +70,8 @@ Global route
 
 On the drawn database the global router left the 480 drawn nets alone and routed the rest: 45,142
 nets against 45,622 in run 017's own global route. The met4 obstructions took the met4 capacity from
-430,178 to 376,342, and the route ended without overflow.
+430,178 to 376,342, and the route ended without overflow. On the drawing of f1e39f1, where 6 nets had
+no pin drawn and so no wire, it routed 45,148 nets: those 6 went with the signals.
 
 ::
 
@@ -90,8 +91,8 @@ Three faults of the stage's repair showed on the way, and each is fixed in the c
 - With the leaf nets typed as signals, repair sized a clone, its trunk net became dirty, and the
   incremental route stopped in the same place. With the trunk drawn the leaf nets stay clocks.
 
-The stage's own timing at its end read setup +0.05 ns and hold +0.10 ns (run 017: -0.01 ns and
-+0.05 ns). The drawn nets have no global route, and the figure does not say what parasitics they got,
+The stage's own timing at its end read setup +0.05 ns and hold +0.10 ns (+0.06 ns and +0.08 ns on
+the drawing of f1e39f1; run 017: -0.01 ns and +0.05 ns). The drawn nets have no global route, and the figure does not say what parasitics they got,
 so it is not a measure of the drawn trunk.
 
 Detailed route
@@ -132,10 +133,20 @@ of the global-route stage. The stage's antenna round then ran with the drawn wir
 (``antenna repair: 480 drawn trunk nets kept, 0 diodes taken off them``); the trial was not followed
 past that round.
 
+Timing of the drawn nets
+------------------------
+
+On the global-route database of the last pass (drawing of f1e39f1), the 474 drawn nets with a wire
+were extracted with the maximum-RC rules, in a session that estimated every other net from the
+placement, and read back for the slow corner. With the constraints' derates the 8,511 clk_core
+registers then arrive at 1.574 ns to 2.560 ns (mean 2.108 ns); with every net estimated, on the same
+database, at 2.476 ns to 3.159 ns (mean 2.897 ns). The west arm net reads 158 fF extracted against
+458 fF estimated. The unconnected pins leave their nets with less wire, so the drawn figure is low,
+and it is an estimate, not a timing of the routed design. The session script is not part of the flow.
+
 What was not run
 ----------------
 
 No routed repair, fill, GDS, sign-off or LVS ran on the drawn trunk: the drawing leaves pins
-unconnected, so LVS would fail on every one of them. The trunk nets were not timed on their drawn
-wires (design review U2 and section 12.3 remain open), and the insertion and port-register spread of
-the drawn trunk were not estimated.
+unconnected, so LVS would fail on every one of them. No stage of the flow times the trunk nets on their drawn
+wires, and the port-register spread of the drawn trunk was not estimated.
