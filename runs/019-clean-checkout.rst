@@ -26,4 +26,31 @@ final.odb                    9c2a25c8986ac5dc4160a4855cfac079
 The two GDS files have the same length and differ in 334 records, every one of them a BGNLIB or
 BGNSTR record, whose dates the stream writer takes from the clock.
 
-SIGNOFF019
+Sign-off and own checks
+-----------------------
+
+The run took 103 minutes, 74 of them to GDS, while run 018's trials shared the machine. Its sign-off
+run compared the record with runs/signoff.csv, written from run 017, and printed
+
+::
+
+    SIGNOFF PASS ris: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The own checks then ran as make signoff runs them:
+
+::
+
+    reset_x PASS  build/ris/1_synth.v: 12 control outputs known from release to 1720.000 ns (159 samples), ...
+    scan_shift PASS  build/ris/final.odb: 8 chains, 8630 flops, 1469 shift cycles at 50 ns; ...
+    trunk nets                 480  (480 routed, 4107 leaf nets not checked)
+    trunk length_um       met1 51533.0, met2 67974.6, met3 10877.0, met4 8687.6
+    trunk violations         13136
+    trunk FAIL
+    transition PASS       (0 violations at ss, tt and ff, with sign-off's rules at each)
+    insertion clk_core  sinks   8511  min  2.619  max  3.497  mean  3.030 ns  over 4.000 ns: 0
+    utilization PASS
+    layers PASS
+
+make exited with status 2 on the trunk check, as it must while the trunk is routed with the signals:
+the layout is still not signed off. The new definition finds 480 trunk nets where the report of run
+017 found 167, and 13,136 segments off met4 and met5 or below double width where it found 3,034.

@@ -88,7 +88,10 @@ database, it leaves 119 of 5,062 trunk pins without a connection, mostly where t
 neighbouring nets close every row within reach (runs/018-drawn-trunk.rst). On an earlier drawing of
 the same trial the global router left the drawn nets alone without overflow, and the detailed router
 routed round them to two markers. Until a clean build signs off with the drawn trunk, the flow
-builds release 1.5's layout.
+builds release 1.5's layout: run 019, one `make signoff` of a clean checkout of 3f627ae with the
+stage off, wrote every database up to final.odb with the same MD5 as run 017, printed `SIGNOFF PASS
+ris: 29 passed` with the record passing, and exited with an error on the trunk check
+(runs/019-clean-checkout.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -102,9 +105,9 @@ builds release 1.5's layout.
 | Starting utilization, aspect ratio | 45%, 1.6:1 | 45.01% (run 007), aspect 1.6000, 2,872.24 x 1,795.20 um die | run 017, make utilization-report |
 | Routed utilization (cells, taps and macros) | at most 60% | 50.51% | run 017, make utilization-report |
 | Global-route overflow | 0 | 0 | run 017 global route log |
-| clk_core insertion delay, ss with derates | 4.0 ns (3.8 ns aim) | 2.619 ns to 3.497 ns (maximum-RC extraction) | run 017, make insertion-report at 6bc5eac |
-| Clock trunks on met4 and met5 at double width | every segment of the 480 trunk nets | 13,136 segments off | run 017, make trunk-report at 6bc5eac |
-| Transition violations against the grade limits | 0 | 0 at ss, tt and ff (worst address pin 0.040 ns at ss) | run 017, make transition-report at db77d3e |
+| clk_core insertion delay, ss with derates | 4.0 ns (3.8 ns aim) | 2.619 ns to 3.497 ns (maximum-RC extraction) | run 019, make signoff |
+| Clock trunks on met4 and met5 at double width | every segment of the 480 trunk nets | 13,136 segments off | run 019, make signoff |
+| Transition violations against the grade limits | 0 | 0 at ss, tt and ff (sign-off's rules at each) | run 019, make signoff |
 | Scan shift through every chain | 8 chains | 8 of 8, 8,630 flops | run 017, make scan-sim |
 | Control outputs known after reset | all | 12 of 12 | run 017, make reset-sim |
 | Setup WNS, ss_100C_1v60 (func, shift) | not negative | +0.0228 ns, +5.938 ns in shift | run 017 record run |
