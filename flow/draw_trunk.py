@@ -617,8 +617,9 @@ def vertical_free(net, index, gap):
     owner = vertical_owner.get((index, gap))
     if owner is not None and owner != net:
         return False
-    owner = drop_owner.get((index, gap))
-    return owner is None or owner == net
+    # A column never passes a drop or stack, not even its own net's: on met4
+    # the gate would carry the column (antenna ratio).
+    return (index, gap) not in drop_owner
 
 
 def claim_row(net, row, index):

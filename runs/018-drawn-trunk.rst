@@ -5,9 +5,8 @@ Run 018 is the first trial of the drawn clock trunk (specification section 12.2,
 make variable TRUNK_DRAWN). It ran outside make, in a build folder of its own, on the clock-tree
 database of run 017 (build/ris/4_3_shift_hold.odb of the clean checkout of 7cdb9ca): the drawing
 stage, then flow/global_route.tcl and flow/detail_route.tcl as the make stages run them. The trial
-was repeated as each fault below was found and fixed. The drawing figures are those of the stage at
-commit f1e39f1, and the route figures those of the last route pass, which ran on the drawing of
-commit 3f627ae. It is the first of the three drawings
+was repeated as each fault below was found and fixed. The drawing figures are those of the committed stage, and the route
+figures those of the two route passes, on the drawings of commits 3f627ae and f1e39f1. It is the first of the three drawings
 that the trunk item allows before release 1.6 is given up.
 
 Drawing stage
@@ -23,14 +22,14 @@ stacks, and leaves 30 cells where no free place passed. It runs in about 15 s on
     trunk nets 480
     rows 129, columns 1548, met4 straps 572, met5 straps 130
     cells moved clear of the met4 straps 1502, left in place 30
-    cells placed again to reach a row 34
-    routing failures 119, rows refused for {'other drops': 19289, 'straps or macros': 13324, 'met5 row': 13574}
-    met4 obstructions 12770
+    cells placed again to reach a row 32
+    routing failures 152, rows refused for {'other drops': 18902, 'straps or macros': 13141, 'met5 row': 13705}
+    met4 obstructions 12826
 
-119 pins on 80 nets found no connection, most of them no row that their drop could reach within the
-antenna limit and a few no path from their row to the rest of the net. The stage therefore fails, as
-it must. The pins are 87 inputs of buffers (mostly group buffers on the branch nets, which have a
-second trunk pin and so cannot move again), 4 clone CLK pins, 24 buffer outputs and 4 inverter
+152 pins on 82 nets found no connection, 113 of them no row that their drop could reach within the
+antenna limit and 39 no path from their row to the rest of the net. The stage therefore fails, as it
+must. The pins are 111 inputs of buffers (mostly group buffers on the branch nets, which have a
+second trunk pin and so cannot move again), 14 clone CLK pins, 23 buffer outputs and 4 inverter
 outputs; 28 of them are pins of the write-clock stages. The drawing of 3f627ae, which the routers saw, left 126
 pins on 81 nets unconnected, and its wires measured 127.4 mm on met4 and 57.9 mm on met5 in the trunk
 report (make trunk-report on the drawn database; its only findings were the nets that had no pin
@@ -59,6 +58,7 @@ at most two other nets' stacks within a row stretch         92            21
 pins with met1 of their own stacked from it                 126           30
 stub to a column 1.5 um from the drop, macros 1.2 um wider  135           30
 a cell with one trunk pin moves up to 200 sites again       119           30
+no column passes a drop, not even its own net's             152           30
 =========================================================  ============  ===================
 
 A version that let pins join their net's met4 columns directly needed fewer rows but found fewer
@@ -104,8 +104,8 @@ the stacks of pins with met1 of their own now start on that met1 (3f627ae), and 
 pin without access. A net whose every pin had failed kept an empty wire, which the router refused
 (DRT-0310); such a net now gets no wire.
 
-The last pass (six threads) reached two markers in its eighth iteration and stopped with them after
-49, where run 017's detailed route reached none:
+The first pass (six threads, drawing of 3f627ae) reached two markers in its eighth iteration and
+stopped with them after 49, where run 017's detailed route reached none:
 
 ::
 
@@ -120,7 +120,8 @@ Both lie at the north macro row, between a trunk obstruction and an SRAM data ne
 macro's met4 pin: the obstruction reached the macro's edge. The router's violation counts per
 iteration ran 28,258, 8,711, 5,999, 641, 46 and 35 (run 017: 30,089, 12,174, 10,423, 768 and 4 over
 its first five), so the drawn trunk did not make the signal route harder. The trunk's met4 now keeps
-a further 1.2 um from the macros (e062d82); that stage has not been routed.
+a further 1.2 um from the macros (e062d82). The second pass (four threads, drawing of f1e39f1) then
+reached no marker in its ninth iteration.
 
 check_antennas on the routed trial found 682 nets over the ratio before any repair (run 017's route:
 88), 18 of them trunk nets. On 14 of those a group-buffer or leaf-driver input read a met4 side-area
@@ -128,7 +129,10 @@ ratio of 424 to 882 against 400: where the pin's met5 stub ended at the column n
 column of the net passing the row touched the drop, and the gate carried that column's met4. The
 stub now leads to a column at least 1.5 um from the drop (e062d82). The other four trunk nets broke
 the ratio on met5, where a net whose driver was left unconnected has no diffusion on its wire; they
-are among the unconnected nets. The larger count of signal nets is from the skipped antenna repair
+are among the unconnected nets. The second pass still found 12 trunk nets over the ratio, 8 of them
+with group-buffer or clone inputs on met4 at 404 to 901: a column of the pin's own net passed over
+its drop elsewhere than at the stub. No column now passes any drop or stack, of its own net or
+another; that drawing leaves 152 pins unconnected and has not been routed. The larger count of signal nets is from the skipped antenna repair
 of the global-route stage. The stage's antenna round then ran with the drawn wires detached
 (``antenna repair: 480 drawn trunk nets kept, 0 diodes taken off them``); the trial was not followed
 past that round.
@@ -136,7 +140,7 @@ past that round.
 Timing of the drawn nets
 ------------------------
 
-On the global-route database of the last pass (drawing of f1e39f1), the 474 drawn nets with a wire
+On the global-route database of the second pass (drawing of f1e39f1), the 474 drawn nets with a wire
 were extracted with the maximum-RC rules, in a session that estimated every other net from the
 placement, and read back for the slow corner. With the constraints' derates the 8,511 clk_core
 registers then arrive at 1.574 ns to 2.560 ns (mean 2.108 ns); with every net estimated, on the same

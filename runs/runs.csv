@@ -16,5 +16,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,trunk,cell_area_um2,note
 015-clean-checkout,2026-12-24,GDS and whole sign-off,0.023,0.000,0.044,0,0 router markers; 0 DRC; LVS clean,"2,995 segments off on 204 trunk nets (rule of the time)",661300,"make signoff in a clean checkout of 865ded1 (116 min); port delay buffers named in a fixed order; routed repair routes again past DRT-1231 and DRT-0206; SIGNOFF FAIL (electrical: 2 SRAM address transitions at 0.04089 and 0.04008 ns against 0.04; record: excepted endpoints 6,710 against 6,708)"
 016-macro-keep-out,2026-12-24,routed repair round 1 (stopped),-1.956,-12.828,0.020,0,not reached,not recorded,not recorded,"make signoff in a clean checkout of 589f491, stopped after 61 min; keep-out 5 um above and below the macros brought every address pin under 0.04 ns on the routed database (worst 0.0394 ns); setup -1.77 ns at global route from a synthesis buffer chain placed across the core"
 017-clean-checkout,2026-12-25,GDS and whole sign-off,0.023,0.000,0.054,0,0 router markers; 0 DRC; LVS clean,"3,034 segments off on 167 trunk nets (rule of the time); 13,136 on 480 under specification 12.1",647581,"make signoff in a clean checkout of 7cdb9ca (110 min); 5 um macro keep-out above and below; synthesis buffers removed before placement; slew splits find nets by odb name; SIGNOFF FAIL (electrical: stale pending row only; record: area, excepted endpoints, wire length moved); record renewed from this build"
-018-drawn-trunk,2026-12-25,drawing stage and detailed route trial,not recorded,not recorded,not recorded,0,2 router markers (met4 spacing to trunk obstructions at the north macro row),"drawing: 119 of 5,062 trunk pins on 80 nets unconnected",not recorded,TRUNK_DRAWN trial on run 017's clock-tree database outside make; drawn trunk attempt 1 of 3; the global router left the 480 drawn nets alone with 0 overflow; stage setup +0.05 ns and hold +0.10 ns on unknown trunk parasitics; not followed past the first antenna round
+018-drawn-trunk,2026-12-25,drawing stage and detailed route trial,not recorded,not recorded,not recorded,0,2 router markers on the first pass (met4 spacing to trunk obstructions at the north macro row); 0 on the second,"drawing: 152 of 5,062 trunk pins on 82 nets unconnected",not recorded,TRUNK_DRAWN trial on run 017's clock-tree database outside make; drawn trunk attempt 1 of 3; the global router left the 480 drawn nets alone with 0 overflow; stage setup +0.05 ns and hold +0.10 ns on unknown trunk parasitics; not followed past the first antenna round
 019-clean-checkout,2026-12-25,GDS and whole sign-off,0.023,0.000,0.054,0,0 router markers; 0 DRC; LVS clean,"13,136 segments off on 480 trunk nets (trunk routed with the signals)",647581,make signoff in a clean checkout of 3f627ae with TRUNK_DRAWN=0 (103 min); every database to final.odb has the MD5 of run 017; SIGNOFF PASS (record passes); own checks pass but trunk; make exits 2

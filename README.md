@@ -84,10 +84,10 @@ clock pin (specification section 12.1). Run 017's layout has 480 of them, and th
 finds 13,136 of their segments off met4 and met5 or below double width. The flow can draw the trunk
 on met4 and met5 by script before the signal route (specification section 12.2), when make is given
 TRUNK_DRAWN=1. That stage is not yet complete: in run 018, its first trial on run 017's clock-tree
-database, it leaves 119 of 5,062 trunk pins without a connection, mostly where the drops of
+database, it leaves 152 of 5,062 trunk pins without a connection, mostly where the drops of
 neighbouring nets close every row within reach (runs/018-drawn-trunk.rst). On an earlier drawing of
 the same trial the global router left the drawn nets alone without overflow, and the detailed router
-routed round them to two markers. Until a clean build signs off with the drawn trunk, the flow
+routed round them to no marker. Until a clean build signs off with the drawn trunk, the flow
 builds release 1.5's layout: run 019, one `make signoff` of a clean checkout of 3f627ae with the
 stage off, wrote every database up to final.odb with the same MD5 as run 017, printed `SIGNOFF PASS
 ris: 29 passed` with the record passing, and exited with an error on the trunk check
