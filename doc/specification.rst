@@ -1014,7 +1014,10 @@ global-route stage places no diodes: its repair_antennas destroys every net's wi
 drawn ones too, and a drawn wire attached again stops the next incremental route. The diodes of the
 signal nets then come from the antenna rounds after the detailed route, where the drawn wires are
 detached for the repair and attached again. The leaf nets stay clocks through the global-route
-stage, so that its repair does not size the gate clones on the drawn nets.
+stage, so that its repair does not size the gate clones on the drawn nets. That stage times the drawn
+nets on their wires: each parasitic estimate is followed by an extraction of the drawn nets, with the
+maximum-RC rules for the slow corner and the minimum-RC rules for the fast one, read back in their
+place. The routed stages extract the whole database.
 
 13 Timing budget
 ================

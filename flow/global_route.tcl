@@ -127,9 +127,31 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow
 # only, while their pin nets stay kept.
 set address_drivers [get_cells *_addr*_driver*]
 
+# Global-route parasitics
+# The drawn trunk nets have no global route. They are timed on their drawn
+# wires, extracted with sign-off's rules for each corner, in place of the
+# estimate.
+proc estimate_with_trunk {} {
+  estimate_parasitics -global_routing
+  if {!$::trunk_drawn} {
+    return
+  }
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  foreach {corner model} {slow max fast min} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules.$model.calibre
+    write_spef $::build/5_1_trunk_$corner.spef
+    read_spef -corner $corner $::build/5_1_trunk_$corner.spef
+  }
+}
+
 proc repair_round {timing} {
   global address_drivers
-  estimate_parasitics -global_routing
+  estimate_with_trunk
   unset_dont_touch $address_drivers
   repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 800
   set_dont_touch $address_drivers
@@ -180,7 +202,7 @@ global_connect
 # ============================================================================
 # Timing on global-route parasitics
 # ============================================================================
-estimate_parasitics -global_routing
+estimate_with_trunk
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -148,9 +148,19 @@ database, at 2.476 ns to 3.159 ns (mean 2.897 ns). The west arm net reads 158 fF
 458 fF estimated. The unconnected pins leave their nets with less wire, so the drawn figure is low,
 and it is an estimate, not a timing of the routed design. The session script is not part of the flow.
 
+The global-route stage now does the same in the flow itself (commit after 1f7bb99): with the trunk
+drawn, each of its parasitic estimates is followed by an extraction of the drawn nets with the
+maximum-RC rules for the slow corner and the minimum-RC rules for the fast one, read back in place of
+the estimate. A third pass of the global-route stage on the drawing of 1f7bb99 ran so and extracted
+the 474 drawn nets with a wire each time. Its hold repair ended at +0.052 ns, but the stage's final
+report, after the incremental route and one more extraction, read setup +2.21 ns and hold -0.34 ns.
+That change between the two was not diagnosed. The drawing leaves 152 pins off their nets, which
+extraction then does not see, and no figure of that pass is taken as a timing of the drawn trunk.
+
 What was not run
 ----------------
 
 No routed repair, fill, GDS, sign-off or LVS ran on the drawn trunk: the drawing leaves pins
-unconnected, so LVS would fail on every one of them. No stage of the flow times the trunk nets on their drawn
-wires, and the port-register spread of the drawn trunk was not estimated.
+unconnected, so LVS would fail on every one of them. Only the global-route stage times the trunk nets on their
+drawn wires, the later stages on the extraction of the routed database, and the port-register spread
+of the drawn trunk was not estimated.
