@@ -148,7 +148,7 @@ database, at 2.476 ns to 3.159 ns (mean 2.897 ns). The west arm net reads 158 fF
 458 fF estimated. The unconnected pins leave their nets with less wire, so the drawn figure is low,
 and it is an estimate, not a timing of the routed design. The session script is not part of the flow.
 
-The global-route stage now does the same in the flow itself (commit after 1f7bb99): with the trunk
+The global-route stage now does the same in the flow itself (commit e2de5fe): with the trunk
 drawn, each of its parasitic estimates is followed by an extraction of the drawn nets with the
 maximum-RC rules for the slow corner and the minimum-RC rules for the fast one, read back in place of
 the estimate. A third pass of the global-route stage on the drawing of 1f7bb99 ran so and extracted

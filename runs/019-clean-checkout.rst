@@ -26,6 +26,10 @@ final.odb                    9c2a25c8986ac5dc4160a4855cfac079
 The two GDS files have the same length and differ in 334 records, every one of them a BGNLIB or
 BGNSTR record, whose dates the stream writer takes from the clock.
 
+flow/global_route.tcl changed again after 3f627ae, for the drawn trunk only (e2de5fe). Run alone on
+run 019's clock-tree database with the stage off, that version wrote 5_1_global_route.odb with the
+same MD5 (373cc86a88f2799a9076da34388f12ca).
+
 Sign-off and own checks
 -----------------------
 
