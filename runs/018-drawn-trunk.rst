@@ -3,11 +3,11 @@
 
 Run 018 is the first trial of the drawn clock trunk (specification section 12.2, flow/draw_trunk.py,
 make variable TRUNK_DRAWN). It ran outside make, in a build folder of its own, on the clock-tree
-database of run 017 (build/ris/4_3_shift_hold.odb of the clean checkout of 7cdb9ca): the drawing
-stage, then flow/global_route.tcl and flow/detail_route.tcl as the make stages run them. The trial
-was repeated as each fault below was found and fixed. The drawing figures are those of the committed stage, and the route
-figures those of the two route passes, on the drawings of commits 3f627ae and f1e39f1. It is the first of the three drawings
-that the trunk item allows before release 1.6 is given up.
+database of run 017 (build/ris/4_3_shift_hold.odb of the clean checkout of 7cdb9ca): the drawing stage,
+then flow/global_route.tcl and flow/detail_route.tcl as the make stages run them. The trial was repeated
+as each fault below was found and fixed. The drawing figures are those of the committed stage, and the
+route figures those of the two route passes, on the drawings of commits 3f627ae and f1e39f1. It is the
+first of the three drawings that the trunk item allows before release 1.6 is given up.
 
 Drawing stage
 -------------
@@ -28,17 +28,17 @@ stacks, and leaves 30 cells where no free place passed. It runs in about 15 s on
 
 152 pins on 82 nets found no connection, 113 of them no row that their drop could reach within the
 antenna limit and 39 no path from their row to the rest of the net. The stage therefore fails, as it
-must. The pins are 111 inputs of buffers (mostly group buffers on the branch nets, which have a
-second trunk pin and so cannot move again), 14 clone CLK pins, 23 buffer outputs and 4 inverter
-outputs; 28 of them are pins of the write-clock stages. The drawing of 3f627ae, which the routers saw, left 126
-pins on 81 nets unconnected, and its wires measured 127.4 mm on met4 and 57.9 mm on met5 in the trunk
-report (make trunk-report on the drawn database; its only findings were the nets that had no pin
-drawn). Of the row refusals the largest share is the drops and
-stacks of other nets: in the dense clone clusters (the burst-queue slot gates on the east side, the
-training registers in the middle) and beside the macro edges, where half of the rows lie over a
-macro, the drops of neighbouring nets close every row within reach. Raising the reach from eight
-rows to twenty changed nothing, since the antenna limit binds first. The clkbuf_2 write-clock stages
-cannot take two drops at all (design review U1): five of their nets have no pin drawn.
+must. The pins are 111 inputs of buffers (mostly group buffers on the branch nets, which have a second
+trunk pin and so cannot move again), 14 clone CLK pins, 23 buffer outputs and 4 inverter outputs; 28 of
+them are pins of the write-clock stages. The drawing of 3f627ae, which the routers saw, left 126 pins on
+81 nets unconnected, and its wires measured 127.4 mm on met4 and 57.9 mm on met5 in the trunk report
+(make trunk-report on the drawn database; its only findings were the nets that had no pin drawn). Of the
+row refusals the largest share is the drops and stacks of other nets: in the dense clone clusters (the
+burst-queue slot gates on the east side, the training registers in the middle) and beside the macro
+edges, where half of the rows lie over a macro, the drops of neighbouring nets close every row within
+reach. Raising the reach from eight rows to twenty changed nothing, since the antenna limit binds first.
+The clkbuf_2 write-clock stages cannot take two drops at all (design review U1), so some of their nets
+have no pin drawn.
 
 The earlier passes of the same stage gave the following, each with the change that came next.
 
@@ -91,9 +91,9 @@ Three faults of the stage's repair showed on the way, and each is fixed in the c
 - With the leaf nets typed as signals, repair sized a clone, its trunk net became dirty, and the
   incremental route stopped in the same place. With the trunk drawn the leaf nets stay clocks.
 
-The stage's own timing at its end read setup +0.05 ns and hold +0.10 ns (+0.06 ns and +0.08 ns on
-the drawing of f1e39f1; run 017: -0.01 ns and +0.05 ns). The drawn nets have no global route, and the figure does not say what parasitics they got,
-so it is not a measure of the drawn trunk.
+The stage's own timing at its end read setup +0.05 ns and hold +0.10 ns (+0.06 ns and +0.08 ns on the
+drawing of f1e39f1; run 017: -0.01 ns and +0.05 ns). The drawn nets have no global route, and the figure
+does not say what parasitics they got, so it is not a measure of the drawn trunk.
 
 Detailed route
 --------------
@@ -126,14 +126,14 @@ reached no marker in its ninth iteration.
 check_antennas on the routed trial found 682 nets over the ratio before any repair (run 017's route:
 88), 18 of them trunk nets. On 14 of those a group-buffer or leaf-driver input read a met4 side-area
 ratio of 424 to 882 against 400: where the pin's met5 stub ended at the column nearest its drop, a
-column of the net passing the row touched the drop, and the gate carried that column's met4. The
-stub now leads to a column at least 1.5 um from the drop (e062d82). The other four trunk nets broke
-the ratio on met5, where a net whose driver was left unconnected has no diffusion on its wire; they
-are among the unconnected nets. The second pass still found 12 trunk nets over the ratio, 8 of them
-with group-buffer or clone inputs on met4 at 404 to 901: a column of the pin's own net passed over
-its drop elsewhere than at the stub. No column now passes any drop or stack, of its own net or
-another; that drawing leaves 152 pins unconnected and has not been routed. The larger count of signal nets is from the skipped antenna repair
-of the global-route stage. The stage's antenna round then ran with the drawn wires detached
+column of the net passing the row touched the drop, and the gate carried that column's met4. The stub
+now leads to a column at least 1.5 um from the drop (e062d82). The other four trunk nets broke the ratio
+on met5, where a net whose driver was left unconnected has no diffusion on its wire; they are among the
+unconnected nets. The second pass still found 12 trunk nets over the ratio, 8 of them with group-buffer
+or clone inputs on met4 at 404 to 901: a column of the pin's own net passed over its drop elsewhere than
+at the stub. No column now passes any drop or stack, of its own net or another; that drawing leaves 152
+pins unconnected and has not been routed. The larger count of signal nets is from the skipped antenna
+repair of the global-route stage. The stage's antenna round then ran with the drawn wires detached
 (``antenna repair: 480 drawn trunk nets kept, 0 diodes taken off them``); the trial was not followed
 past that round.
 
@@ -161,6 +161,6 @@ What was not run
 ----------------
 
 No routed repair, fill, GDS, sign-off or LVS ran on the drawn trunk: the drawing leaves pins
-unconnected, so LVS would fail on every one of them. Only the global-route stage times the trunk nets on their
-drawn wires, the later stages on the extraction of the routed database, and the port-register spread
-of the drawn trunk was not estimated.
+unconnected, so LVS would fail on every one of them. Only the global-route stage times the trunk nets on
+their drawn wires, the later stages on the extraction of the routed database, and the port-register
+spread of the drawn trunk was not estimated.
