@@ -181,6 +181,10 @@ The scheduler must keep the following rules, on which the block's ordering depen
   The tap cannot be stalled.
 * The scheduler keeps the DDR3 timings between the commands it sends, such as tXPR after CKE exit, tMRD
   and tMOD after MRS, and tZQinit after ZQCL. The gaps that the block leaves are lower bounds only.
+* CB_READ_TIMEOUT must exceed the scheduler's longest read round trip. A copy-back read that has not
+  returned within it is given up and must never be returned, because the next copy reuses its tag.
+* When rst_core_n is asserted, the scheduler drops a write command whose burst it has not taken and a
+  burst whose command it has not taken.
 
 8.2 Maintenance commands
 ------------------------
@@ -213,11 +217,13 @@ act on each as given.
 |      |                  | postponed refreshes.                                                     |
 +------+------------------+--------------------------------------------------------------------------+
 
-Between REFRESH_HOLD and REFRESH_RELEASE the scheduler sends only the commands the block gives it
-(ZQCL). The block bounds that window with WINDOW_LIMIT, 60 us at reset, under the eight postponed
-refreshes that DDR3 allows at a refresh interval of 7.8 us. The bound holds only if no refresh is owed
-when REFRESH_HOLD is accepted. Above 85 C the refresh interval is 3.9 us, and software must set
-WINDOW_LIMIT to 2,250 cycles (30 us) or less.
+Every REFRESH_HOLD is followed by exactly one REFRESH_RELEASE. Between the two the scheduler sends only
+the commands the block gives it (ZQCL). When rst_core_n is asserted, the scheduler ends any refresh hold
+as for REFRESH_RELEASE, because the block's reset leaves nothing to release it. The block bounds that
+window with WINDOW_LIMIT, 60 us at reset, under the eight postponed refreshes that DDR3 allows at a
+refresh interval of 7.8 us. The bound holds only if no refresh is owed when REFRESH_HOLD is accepted.
+Above 85 C the refresh interval is 3.9 us, and software must set WINDOW_LIMIT to 2,250 cycles (30 us) or
+less.
 
 8.3 Tags
 --------
@@ -294,8 +300,10 @@ brought up in this order:
 -----------------------
 
 A core reset alone leaves every rank powered with its contents, but every rank state is LOST and the
-register file is back at its reset values. RANK_STATE no longer shows which ranks held good data, so
-software keeps its own record of the rank states before the reset. It then proceeds as follows:
+register file is back at its reset values. The scheduler ends any refresh hold when rst_core_n is
+asserted (section 8.2), so no postponed refresh is lost. RANK_STATE no longer shows which ranks held
+good data, so software keeps its own record of the rank states before the reset. It then proceeds as
+follows:
 
 #. Write MR_SHADOW, TRAIN and any changed timers again.
 #. Write RANK_VALID for the ranks that were IN_SERVICE before the reset.

@@ -321,10 +321,10 @@ not being power-cycled. During the recovery of rank r they move in the order bel
 #. dfi_ctrlupd_req high for at least CTRLUPD_MIN cycles, and then low once dfi_ctrlupd_ack is low, or
    after CTRLUPD_MAX cycles, whichever comes first
 
-A time-out, or a recovery abandoned by the pair rule, takes dfi_init_start, dfi_ctrlupd_req and
-phy_trn_valid low. After a time-out pwr_en[r] stays as it is, and after the pair rule it goes high. In
-both cases dfi_reset_n[r] stays as the step left it. A fall of the synchronized pwr_good[r] outside
-r's own power cycle is a fault on r.
+A time-out, or a recovery abandoned by a fault on r or its partner, takes dfi_init_start,
+dfi_ctrlupd_req and phy_trn_valid low. After a time-out pwr_en[r] stays as it is, and after an abandon
+it goes high. In both cases dfi_reset_n[r] stays as the step left it. A fall of the synchronized
+pwr_good[r] outside r's own power cycle is a fault on r.
 
 7 APB registers
 ===============
@@ -390,7 +390,8 @@ W1C (write 1 to clear).
 Every other address is unmapped, including offsets 0x24 to 0x3C within each rank's 64-byte block of
 training codes.
 Software writes the shadows and the training codes after the first training of the channel, and the
-recovery sequence replays them.
+recovery sequence replays them. CB_LIMIT must not be written while a rank is COPYING, because the
+walker compares its position with the current value.
 
 7.3 Control and status fields
 -----------------------------
@@ -409,21 +410,33 @@ The fields that act on the block are described below.
 | STATUS.IDLE                | 1 when the queues, the ingress skids, the pipeline and both output     |
 |                            | queues are empty and no copy-back table entry is in use.               |
 +----------------------------+------------------------------------------------------------------------+
-| STATUS.SEQ_BUSY, SEQ_RANK  | 1 while the recovery sequencer runs, with the rank it serves.          |
+| STATUS.SEQ_BUSY, SEQ_RANK  | SEQ_BUSY is 1 from the cycle after the sequencer takes a rank until    |
+|                            | that rank enters COPYING (both ranks IN_SERVICE at the end of a pair   |
+|                            | restart), or until an ended run has closed its quiet window. The       |
+|                            | PARKED and step 0 drains are not part of it. SEQ_RANK is valid while   |
+|                            | SEQ_BUSY is 1.                                                         |
 +----------------------------+------------------------------------------------------------------------+
 | STATUS.WINDOW_OPEN         | 1 while the quiet window is open.                                      |
 +----------------------------+------------------------------------------------------------------------+
 | RANK_VALID                 | Moves every named rank from LOST to IN_SERVICE. Refused unless the     |
-|                            | links are stopped and every named rank is LOST.                        |
+|                            | links are stopped and every named rank is LOST, and refused when a     |
+|                            | named rank belongs to a pair whose pair restart is pending or running. |
 +----------------------------+------------------------------------------------------------------------+
 | RESTART                    | With PAIR = 0, rank r must be LOST and its partner IN_SERVICE. r moves |
-|                            | to STEERED and is recovered and copied back. With PAIR = 1, both ranks |
-|                            | of r's pair must be LOST. Both are recovered, r first, and enter       |
-|                            | IN_SERVICE together as empty memory. Any other case is refused.        |
+|                            | to STEERED, takes the drain wait of step 0, and is recovered and       |
+|                            | copied back. With PAIR = 1, both ranks of r's pair must be LOST, and   |
+|                            | the pair must have no pair restart pending or running. The restart     |
+|                            | begins with the drain wait of r. Both ranks are then recovered, r      |
+|                            | first, and enter IN_SERVICE together as empty memory. A fault on       |
+|                            | either rank ends a running pair restart, with both ranks LOST and LOST |
+|                            | set for both, and a pair restart that still waits for its drain or for |
+|                            | the sequencer is not affected. Any other case is refused.              |
 +----------------------------+------------------------------------------------------------------------+
 | IRQ_STATUS                 | A bit is set by its event and cleared by writing 1. DISCARD is set by  |
 |                            | every discarded command, DONE at the end of a copy-back or a pair      |
 |                            | restart, LOST[r] when r enters LOST by a time-out or by the pair rule. |
+|                            | The pair rule sets LOST for both ranks, also for a rank that was       |
+|                            | already LOST.                                                          |
 +----------------------------+------------------------------------------------------------------------+
 | irq                        | High while any bit of IRQ_STATUS AND IRQ_ENABLE is set, following both |
 |                            | registers a few pclk cycles later.                                     |
@@ -469,6 +482,9 @@ Offset  Name             Reset    Time     Used in
 0x074   CB_READ_TIMEOUT  4,096    54.6 us  copy-back
 0x078   WINDOW_LIMIT     4,500    60.0 us  quiet window
 ======  ===============  =======  =======  =======================
+
+CB_READ_TIMEOUT must exceed the scheduler's longest read round trip. A copy-back read that has not
+returned within it is given up and must never be returned, because the next copy reuses its tag.
 
 8 Ports under reset
 ===================
@@ -586,8 +602,12 @@ every command passes, one per cycle.
 | Faults on ranks of different   | Each pair is handled alone. The sequencer recovers one rank at a   |
 | pairs, same or near cycles     | time, lowest rank number first among the waiting ranks.            |
 +--------------------------------+--------------------------------------------------------------------+
-| Fault on r again in PARKED or  | No effect.                                                         |
+| Fault on r again in PARKED or  | No effect, except in a running pair restart.                       |
 | LOST                           |                                                                    |
++--------------------------------+--------------------------------------------------------------------+
+| Fault on either rank of a      | The pair restart ends. Both ranks stay LOST with LOST set for      |
+| running pair restart           | both, and a new RESTART with PAIR is needed. A pair restart that   |
+|                                | still waits for its drain or for the sequencer is not affected.    |
 +--------------------------------+--------------------------------------------------------------------+
 | Fault on r in STEERED or       | r returns to STEERED (writes to p only), its table entries are     |
 | COPYING                        | discarded and its recovery restarts with the drain wait.           |
@@ -630,8 +650,14 @@ every command passes, one per cycle.
 | LINK_START while not idle      | Refused with pslverr, no effect.                                   |
 +--------------------------------+--------------------------------------------------------------------+
 | RANK_VALID while the links     | Refused with pslverr, no effect.                                   |
-| run, or naming a rank that is  |                                                                    |
-| not LOST                       |                                                                    |
+| run, naming a rank that is not |                                                                    |
+| LOST, or naming a rank of a    |                                                                    |
+| pair whose pair restart is     |                                                                    |
+| pending or running             |                                                                    |
++--------------------------------+--------------------------------------------------------------------+
+| RESTART with PAIR for a pair   | Refused with pslverr, no effect.                                   |
+| whose pair restart is pending  |                                                                    |
+| or running                     |                                                                    |
 +--------------------------------+--------------------------------------------------------------------+
 | RESTART that does not meet its | Refused with pslverr, no effect.                                   |
 | conditions                     |                                                                    |

@@ -127,18 +127,18 @@ burst).
 +------+--------------------------------------------------------------------------------------------+
 | t4   | E3 is registered, and port 1 of every WDB macro latches the buffer index                   |
 +------+--------------------------------------------------------------------------------------------+
-| t5   | the burst is captured beside each WDB macro                                                |
+| t5   | command and mask are in the egress output registers with sch_cmd_valid high, and the burst |
+|      | is captured beside each WDB macro                                                          |
 +------+--------------------------------------------------------------------------------------------+
-| t6   | command, mask and burst are in the egress output registers, with sch_cmd_valid and         |
-|      | sch_wdata_valid high                                                                       |
+| t6   | the burst is in the egress output register with sch_wdata_valid high                       |
 +------+--------------------------------------------------------------------------------------------+
 
-The limit is six cycles, and this path uses all six. A read takes the same path without the write-data
-buffer and also leaves at t6. The SRAM input latches serve as the pipeline registers at t1, t2 and t4,
-so the arbiter and E3 drive macro pins directly. An entry is never read in the cycle in which it is
-written, because the count that makes it visible changes at t1. If the layout needs one more register, a
-bypass from the t1 register to the t3 register, for an empty queue with nothing in flight, brings the
-path back to six cycles.
+The limit is six cycles. The command leaves at t5 and its burst at t6, which is within the limit. A read
+takes the same path without the write-data buffer and also leaves at t5. The SRAM input latches serve as
+the pipeline registers at t1, t2 and t4, so the arbiter and E3 drive macro pins directly. An entry is
+never read in the cycle in which it is written, because the count that makes it visible changes at t1.
+If the layout needs one more register, a bypass from the t1 register to the t3 register, for an empty
+queue with nothing in flight, brings the path back to the same length.
 
 3.2 Throughput
 --------------
@@ -270,8 +270,8 @@ write frees its buffer.
 A fault on rank r is either of the following:
 
 * a rising edge of fe_rank_fault[r], taken after its input register
-* a fall of the synchronized pwr_good[r] while r is IN_SERVICE, PARKED, STEERED or COPYING, outside its
-  own power cycle
+* a fall of the synchronized pwr_good[r] outside its own power cycle (in LOST it acts only by ending a
+  pair restart)
 
 The power cycle of r runs from the cycle in which pwr_en[r] goes low until r enters COPYING (or
 IN_SERVICE at the end of a pair restart). The transitions are listed below. The pair rule in the second
@@ -306,22 +306,29 @@ row is applied to the next state, so it also catches faults on both ranks in one
 | STEERED or   | time-out (section 6)           | LOST           | LOST[r] set, table entries discarded,  |
 | COPYING      |                                |                | p keeps serving                        |
 +--------------+--------------------------------+----------------+----------------------------------------+
-| PARKED or    | fault on r                     | unchanged      | none                                   |
-| LOST         |                                |                |                                        |
+| PARKED or    | fault on r, outside a running  | unchanged      | none                                   |
+| LOST         | pair restart                   |                |                                        |
 +--------------+--------------------------------+----------------+----------------------------------------+
-| LOST, p      | RESTART of r                   | STEERED        | recovery from step 1                   |
+| LOST, p      | RESTART of r                   | STEERED        | recovery from step 0                   |
 | IN_SERVICE   |                                |                |                                        |
 +--------------+--------------------------------+----------------+----------------------------------------+
-| LOST, p LOST | RESTART with PAIR              | LOST, then     | steps 1 to 7 for r, then for p, no     |
-|              |                                | IN_SERVICE (r  | copy-back, both enter IN_SERVICE in    |
-|              |                                | and p)         | one cycle as empty memory, DONE set    |
+| LOST, p LOST | RESTART with PAIR              | LOST, then     | step 0 for r, steps 1 to 7 for r, then |
+|              |                                | IN_SERVICE (r  | for p, no copy-back, both enter        |
+|              |                                | and p)         | IN_SERVICE in one cycle as empty       |
+|              |                                |                | memory, DONE set                       |
++--------------+--------------------------------+----------------+----------------------------------------+
+| LOST, in a   | fault on r or p                | LOST (r and p) | pair restart ended, LOST[r] and        |
+| running pair |                                |                | LOST[p] set                            |
+| restart      |                                |                |                                        |
 +--------------+--------------------------------+----------------+----------------------------------------+
 
-A recovery that is abandoned by the pair rule returns its outputs to their idle values. pwr_en[r] goes
-high, dfi_reset_n[r] stays as the step left it, dfi_init_start, dfi_ctrlupd_req and phy_trn_valid go
-low, and an open quiet window is closed with REFRESH_RELEASE. During a pair restart both ranks stay LOST, so their
-commands are still discarded and further faults on them have no effect. A RESTART that does not meet
-the conditions in the table is refused with pslverr and has no effect.
+A recovery that is abandoned, by a fault on r or its partner, returns its outputs to their idle values.
+pwr_en[r] goes high, dfi_reset_n[r] stays as the step left it, dfi_init_start, dfi_ctrlupd_req and
+phy_trn_valid go low, and an open quiet window is closed with REFRESH_RELEASE. During a pair restart
+both ranks stay LOST, so their commands are still discarded. A fault on either rank ends a running pair
+restart. Both ranks stay LOST with LOST[r] and LOST[p] set, and a new RESTART with PAIR is needed. A
+pair restart that still waits for its drain or for the sequencer is not affected. A RESTART that does
+not meet the conditions in the table is refused with pslverr and has no effect.
 
 The sequencer registers the faults of the pair that it is running, so a running recovery is abandoned
 one cycle after the state table has taken the fault. A step that completes in the cycle of the fault
@@ -366,8 +373,9 @@ which is 128 cycles (1.7 us) at the smallest legal depth of 16. Each entry costs
 legal range of D moves the size by about 3,200 cells.
 
 Copy-back tags run from 0xC0 to 0xC0+D-1, which is 0xEF at D = 48, and the front end uses 0x00 to 0xBF.
-A copy-back read that sees no tap return for CB_READ_TIMEOUT cycles, while at least one read is
-outstanding, is a time-out that moves r to LOST. The reads then outstanding are given up.
+When no copy-back read returns for CB_READ_TIMEOUT cycles while at least one is outstanding, the copy
+times out and r moves to LOST. Only a tap return whose tag belongs to an outstanding copy-back read
+restarts the count. The reads then outstanding are given up.
 
 An abort frees the table entries at once, but the reads of the aborted copy that passed E3 are still
 owed on the tap. The engine stays busy until no copy-back command is between the arbiter and E3 and
@@ -380,16 +388,17 @@ expires with no copy running, it only ends the wait, and no rank changes state.
 6.1 Steps
 ---------
 
-The sequencer recovers one rank at a time and takes the lowest-numbered waiting rank first. Every wait
-has a programmable length in clk_core cycles, held in a 24-bit register. The steps for rank r are listed
-below. A recovery command passes through E3 like any other command and is issued when it passes E3.
+The sequencer recovers one rank at a time and takes the lowest-numbered waiting rank first. A pending
+pair restart waits under the number of its first rank. Every wait has a programmable length in clk_core
+cycles, held in a 24-bit register. The steps for rank r are listed below. A recovery command passes
+through E3 like any other command and is issued when it passes E3.
 
 +------+------------------------------------------------+------------------------------------------------+
 | Step | Action                                         | Wait and time-out                              |
 +======+================================================+================================================+
 | 0    | count r's commands between E3 and the          | until all are accepted by the scheduler, then  |
-|      | scheduler (only after a new fault in STEERED   | DRAIN_TIME                                     |
-|      | or COPYING)                                    |                                                |
+|      | scheduler (after a new fault in STEERED or     | DRAIN_TIME                                     |
+|      | COPYING, and at the start of every RESTART)    |                                                |
 +------+------------------------------------------------+------------------------------------------------+
 | 1    | RANK_OFFLINE to r                              | until it has left the output queue, then       |
 |      |                                                | OFFLINE_WAIT, after which dfi_reset_n[r] and   |
@@ -448,11 +457,12 @@ control update need an idle channel under the JEDEC and DFI rules, so they share
 
 The window opens when REFRESH_HOLD is issued. From then on the arbiter grants no live or copy-back
 command, and the scheduler holds refresh on the whole channel. The window closes after REFRESH_RELEASE
-has left the output queue. DDR3 allows at most eight refresh commands to be postponed, which is
-8 x 7.8 us = 62.4 us at the normal refresh interval. WINDOW_LIMIT bounds the time from the issue of
-REFRESH_HOLD to the issue of REFRESH_RELEASE, time-outs included. Its reset value of 4,500 cycles is
-60.0 us, which leaves 2.4 us (180 cycles) for REFRESH_RELEASE to reach the scheduler. When the limit is
-reached, step 7 ends as a time-out.
+has left the output queue. Every REFRESH_HOLD is followed by exactly one REFRESH_RELEASE, also when the
+recovery ends by a time-out or an abandon. DDR3 allows at most eight refresh commands to be postponed,
+which is 8 x 7.8 us = 62.4 us at the normal refresh interval. WINDOW_LIMIT bounds the time from the
+issue of REFRESH_HOLD to the issue of REFRESH_RELEASE, time-outs included. Its reset value of 4,500
+cycles is 60.0 us, which leaves 2.4 us (180 cycles) for REFRESH_RELEASE to reach the scheduler. When the
+limit is reached, step 7 ends as a time-out.
 
 At the reset values the block's own waits in the window add up to about 650 cycles (QUIET_TIME 64,
 ZQINIT_TIME 512, CTRLUPD_MAX 64 and at least nine cycles of training words). About 3,850 cycles (51 us)
@@ -491,9 +501,10 @@ bit is enabled.
 |               | and WINDOW_LIMIT     |                          |               |                        |
 +---------------+----------------------+--------------------------+---------------+------------------------+
 | Copy-back     | CB_READ_TIMEOUT      | r to LOST, table entries | LOST[r]       | RESTART of r           |
-| read time-out | cycles without a tap | discarded                |               |                        |
-|               | return while a read  |                          |               |                        |
-|               | is outstanding       |                          |               |                        |
+| read time-out | cycles without the   | discarded                |               |                        |
+|               | return of an         |                          |               |                        |
+|               | outstanding          |                          |               |                        |
+|               | copy-back read       |                          |               |                        |
 +---------------+----------------------+--------------------------+---------------+------------------------+
 
 A command error stops both links because write commands pair with bursts by order, and a dropped
