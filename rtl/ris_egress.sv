@@ -111,6 +111,8 @@ module ris_egress #(
   logic            recovery_hold;
   logic            recovery_request;
   logic            copy_request;
+  logic            copy_write_ready;
+  logic            copy_last_write;
   logic [2:0]      copy_history;
   logic [32:0]     requests;
   logic [32:0]     round_robin_mask;
@@ -196,13 +198,16 @@ module ris_egress #(
 
   // A grant needs room in the output queues for every command and burst
   // already granted, so no SRAM read ever waits for a scheduler ready.
+  // A ready copy-back read and a ready copy-back write take the copy-back
+  // slot in turn, so that the walk advances one address in eight cycles.
   always_comb begin
     command_credit   = command_pending < OUTPUT_CAPACITY;
     burst_credit     = burst_pending < OUTPUT_CAPACITY;
     live_open        = ~quiet & command_credit & burst_credit;
     recovery_request = rec_cmd_valid & ~recovery_hold & command_credit;
-    cb_grant_write   = cb_write_request & burst_credit;
-    copy_request     = (cb_read_request | cb_grant_write)
+    copy_write_ready = cb_write_request & burst_credit;
+    cb_grant_write   = copy_write_ready & ~(cb_read_request & copy_last_write);
+    copy_request     = (cb_read_request | copy_write_ready)
                      & ~quiet
                      & (copy_history == 3'b000)
                      & command_credit;
@@ -258,6 +263,7 @@ module ris_egress #(
     if (!rst_n) begin
       round_robin_mask <= '0;
       copy_history     <= 3'b000;
+      copy_last_write  <= 1'b0;
       recovery_hold    <= 1'b0;
       g_valid          <= 1'b0;
       c_valid          <= 1'b0;
@@ -268,6 +274,9 @@ module ris_egress #(
         end
       end
       copy_history  <= {copy_history[1:0], cb_grant};
+      if (cb_grant) begin
+        copy_last_write <= cb_grant_write;
+      end
       recovery_hold <= recovery_request | (recovery_hold & ~rec_cmd_taken);
       g_valid       <= grant_any;
       c_valid       <= g_valid;
