@@ -587,10 +587,12 @@ module ris_recovery (
       end
       timer_zero <= timer == '0;
 
-      // refresh window
+      // Refresh window. WINDOW_LIMIT is counted only for a running recovery,
+      // so a hold that passes E3 after an abandon or time-out opens the window
+      // without it.
       if (rec_cmd_taken && rec_cmd[41:38] == CODE_REFRESH_HOLD) begin
         window_open     <= 1'b1;
-        window_counting <= 1'b1;
+        window_counting <= !seq_ending;
         window_timer    <= window_limit;
         window_expired  <= 1'b0;
       end else if (window_counting && window_timer != '0) begin
