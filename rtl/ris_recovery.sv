@@ -137,6 +137,7 @@ module ris_recovery (
   logic [3:0]       start_drain;
   logic [3:0]       drain_done;
   logic [1:0]       pair_dead;
+  logic [1:0]       pair_fault;
   logic [3:0]       pending;
   logic [1:0]       pair_pending;
   logic [1:0]       pair_first;
@@ -218,20 +219,24 @@ module ris_recovery (
   // A fall of power good counts only outside the rank's own power cycle.
   assign fault = (fault_sample & ~fault_last) | (power_good_last & ~power_good & ~power_cycle);
 
+  assign pair_fault[0] = fault[0] | fault[1];
+  assign pair_fault[1] = fault[2] | fault[3];
+
   // ----------------------------------------------------------------------------
   // Sequencer events seen by the state table
   // ----------------------------------------------------------------------------
 
   // Register the rank selects so that no select of seq_rank sits in front of
-  // the timer. seq_fault is held low while idle, because seq_rank still names
-  // the last run's pair in the cycle that loads it. seq_power_good is first
-  // read in SEQ_POWER_FALL, long after that.
+  // the timer. While idle, seq_fault takes the pair of the rank being picked,
+  // because seq_rank still names the last run's pair in the cycle that loads
+  // it, so a fault in the cycle that starts a run abandons it. seq_power_good
+  // is first read in SEQ_POWER_FALL, long after that.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_fault      <= 1'b0;
       seq_power_good <= 1'b0;
     end else begin
-      seq_fault      <= seq_state != SEQ_IDLE && (fault[seq_rank] || fault[seq_rank ^ 2'd1]);
+      seq_fault      <= seq_state == SEQ_IDLE ? pair_fault[pick_rank[1]] : pair_fault[seq_rank[1]];
       seq_power_good <= power_good[seq_rank];
     end
   end
