@@ -616,7 +616,10 @@ module ris_recovery (
         if (seq_abandon) begin
           pwr_en[seq_rank] <= 1'b1;
         end
-        if (seq_state != SEQ_RELEASE_ISSUE && seq_state != SEQ_RELEASE_DRAIN) begin
+        // A release that passes E3 in this cycle is not offered again.
+        if (seq_state == SEQ_RELEASE_ISSUE && rec_cmd_taken) begin
+          seq_state <= SEQ_RELEASE_DRAIN;
+        end else if (seq_state != SEQ_RELEASE_ISSUE && seq_state != SEQ_RELEASE_DRAIN) begin
           seq_state <= SEQ_CLOSE;
         end
       end else begin
