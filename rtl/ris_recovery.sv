@@ -261,9 +261,12 @@ module ris_recovery (
 
   // The run ends one cycle after the state table has taken the fault, so a
   // pending abandon also holds back the step 8 and pair-finish hand-overs.
+  // The ranks of a pair run are LOST and ignore faults, so a fault of this
+  // cycle also holds back the pair finish, and the abandon follows. At step 8
+  // entry the state table takes a fault of this cycle itself.
   assign copy_enter     = seq_state == SEQ_ENTER && !cb_run && !cb_busy && !seq_abandon;
   assign pair_finish    = seq_state == SEQ_RELEASE_DRAIN && outstanding == '0 && seq_pair && seq_second && !seq_ending
-                          && !seq_abandon;
+                          && !seq_abandon && !pair_fault[seq_rank[1]];
   assign power_off_step = seq_state == SEQ_OFFLINE_WAIT && timer_zero && !seq_abandon;
 
   // Any fault in the pair ends the run. A one-rank run then restarts or the
@@ -869,10 +872,10 @@ module ris_recovery (
                 seq_rank   <= seq_rank ^ 2'd1;
                 seq_second <= 1'b1;
                 seq_state  <= SEQ_OFFLINE_ISSUE;
-              end else if (seq_pair) begin
+              end else if (pair_finish) begin
                 seq_pair  <= 1'b0;
                 seq_state <= SEQ_IDLE;
-              end else begin
+              end else if (!seq_pair) begin
                 seq_state <= SEQ_ENTER;
               end
             end
