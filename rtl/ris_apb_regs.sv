@@ -250,15 +250,20 @@ module ris_apb_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_ack     <= 1'b0;
-      response_data  <= '0;
-      response_error <= 1'b0;
+      access_ack <= 1'b0;
     end else if (access) begin
-      access_ack     <= 1'b1;
+      access_ack <= 1'b1;
+    end else if (!request) begin
+      access_ack <= 1'b0;
+    end
+  end
+
+  // No reset. The bridge can take the response on an acknowledge seen just
+  // before a core reset, so the response holds until the next access.
+  always_ff @(posedge clk) begin
+    if (access) begin
       response_error <= !mapped || refused;
       response_data  <= capture_write ? '0 : read_data;
-    end else if (!request) begin
-      access_ack     <= 1'b0;
     end
   end
 

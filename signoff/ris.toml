@@ -128,7 +128,8 @@ reason = "held APB address, direction and write data change only while request a
 [[crossing]]
 scheme = "qualified"
 from   = ["*response_data", "*response_error"]
-reason = "the response is written with the rising acknowledge and holds until the next request, and the bridge takes it on the synchronized acknowledge"
+to     = ["*apb_prdata*", "*apb_pslverr*"]
+reason = "the response has no reset and is written only in the cycle that raises the acknowledge, so it holds, through a core reset too, until the core performs the next access on a new request; the bridge takes it into apb_prdata and apb_pslverr on the synchronized acknowledge while its request is still high, before it can make that new request"
 
 [[crossing]]
 scheme = "reset"
