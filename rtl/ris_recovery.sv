@@ -137,6 +137,7 @@ module ris_recovery (
   logic [3:0]       start_drain;
   logic [3:0]       drain_done;
   logic [1:0]       pair_dead;
+  logic [1:0]       pair_fault;
   logic [3:0]       pending;
   logic [1:0]       pair_pending;
   logic [1:0]       pair_first;
@@ -218,20 +219,24 @@ module ris_recovery (
   // A fall of power good counts only outside the rank's own power cycle.
   assign fault = (fault_sample & ~fault_last) | (power_good_last & ~power_good & ~power_cycle);
 
+  assign pair_fault[0] = fault[0] | fault[1];
+  assign pair_fault[1] = fault[2] | fault[3];
+
   // ----------------------------------------------------------------------------
   // Sequencer events seen by the state table
   // ----------------------------------------------------------------------------
 
   // Register the rank selects so that no select of seq_rank sits in front of
-  // the timer. seq_fault is held low while idle, because seq_rank still names
-  // the last run's pair in the cycle that loads it. seq_power_good is first
-  // read in SEQ_POWER_FALL, long after that.
+  // the timer. While idle, seq_fault takes the pair of the rank being picked,
+  // because seq_rank still names the last run's pair in the cycle that loads
+  // it, so a fault in the cycle that starts a run abandons it. seq_power_good
+  // is first read in SEQ_POWER_FALL, long after that.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_fault      <= 1'b0;
       seq_power_good <= 1'b0;
     end else begin
-      seq_fault      <= seq_state != SEQ_IDLE && (fault[seq_rank] || fault[seq_rank ^ 2'd1]);
+      seq_fault      <= seq_state == SEQ_IDLE ? pair_fault[pick_rank[1]] : pair_fault[seq_rank[1]];
       seq_power_good <= power_good[seq_rank];
     end
   end
@@ -256,9 +261,12 @@ module ris_recovery (
 
   // The run ends one cycle after the state table has taken the fault, so a
   // pending abandon also holds back the step 8 and pair-finish hand-overs.
+  // The ranks of a pair run are LOST and ignore faults, so a fault of this
+  // cycle also holds back the pair finish, and the abandon follows. At step 8
+  // entry the state table takes a fault of this cycle itself.
   assign copy_enter     = seq_state == SEQ_ENTER && !cb_run && !cb_busy && !seq_abandon;
   assign pair_finish    = seq_state == SEQ_RELEASE_DRAIN && outstanding == '0 && seq_pair && seq_second && !seq_ending
-                          && !seq_abandon;
+                          && !seq_abandon && !pair_fault[seq_rank[1]];
   assign power_off_step = seq_state == SEQ_OFFLINE_WAIT && timer_zero && !seq_abandon;
 
   // Any fault in the pair ends the run. A one-rank run then restarts or the
@@ -587,10 +595,12 @@ module ris_recovery (
       end
       timer_zero <= timer == '0;
 
-      // refresh window
+      // Refresh window. WINDOW_LIMIT is counted only for a running recovery,
+      // so a hold that passes E3 after an abandon or time-out opens the window
+      // without it.
       if (rec_cmd_taken && rec_cmd[41:38] == CODE_REFRESH_HOLD) begin
         window_open     <= 1'b1;
-        window_counting <= 1'b1;
+        window_counting <= !seq_ending;
         window_timer    <= window_limit;
         window_expired  <= 1'b0;
       end else if (window_counting && window_timer != '0) begin
@@ -609,7 +619,10 @@ module ris_recovery (
         if (seq_abandon) begin
           pwr_en[seq_rank] <= 1'b1;
         end
-        if (seq_state != SEQ_RELEASE_ISSUE && seq_state != SEQ_RELEASE_DRAIN) begin
+        // A release that passes E3 in this cycle is not offered again.
+        if (seq_state == SEQ_RELEASE_ISSUE && rec_cmd_taken) begin
+          seq_state <= SEQ_RELEASE_DRAIN;
+        end else if (seq_state != SEQ_RELEASE_ISSUE && seq_state != SEQ_RELEASE_DRAIN) begin
           seq_state <= SEQ_CLOSE;
         end
       end else begin
@@ -859,10 +872,10 @@ module ris_recovery (
                 seq_rank   <= seq_rank ^ 2'd1;
                 seq_second <= 1'b1;
                 seq_state  <= SEQ_OFFLINE_ISSUE;
-              end else if (seq_pair) begin
+              end else if (pair_finish) begin
                 seq_pair  <= 1'b0;
                 seq_state <= SEQ_IDLE;
-              end else begin
+              end else if (!seq_pair) begin
                 seq_state <= SEQ_ENTER;
               end
             end
