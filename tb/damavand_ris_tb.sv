@@ -627,6 +627,9 @@ module damavand_ris_tb;
   longint t_init_rise;
   longint t_zqcl;
   longint t_ctrlupd_rise;
+  longint t_release;
+  int     hold_count;
+  int     release_count;
   int     seq_started [4];
   int     seq_completed [4];
   int     seq_aborted;
@@ -1112,6 +1115,7 @@ module damavand_ris_tb;
         end
       end
       MC_REFRESH_HOLD: begin
+        hold_count++;
         if (seq_step != Q_HOLD) begin
           fail($sformatf("REFRESH_HOLD at step %s", seq_step.name()));
         end else begin
@@ -1132,6 +1136,8 @@ module damavand_ris_tb;
         t_zqcl   = t;
       end
       MC_REFRESH_RELEASE: begin
+        release_count++;
+        t_release = t;
         if (!window_open) begin
           fail("REFRESH_RELEASE without a quiet window");
         end else if (t - t_hold > timer_value[T_WINDOW_LIMIT] + 24) begin
@@ -1691,6 +1697,7 @@ module damavand_ris_tb;
   // fault pulse of two cycles, requested by the tests
   logic [3:0] fault_request;
   int         fault_hold;
+  longint     fault_rise_t;
 
   bit near_fault_request;
   bit glitch_request;
@@ -1725,6 +1732,7 @@ module damavand_ris_tb;
       if (fault_hold == 0) fe_rank_fault = '0;
     end else if (fault_request != '0) begin
       fe_rank_fault = fault_request;
+      fault_rise_t  = cycle;
       apply_faults(fault_request, cycle);
       note($sformatf("fault on ranks %b", fault_request));
       fault_request = '0;
@@ -2642,6 +2650,9 @@ module damavand_ris_tb;
     if (value[6:0] != 7'b000_0011) fail($sformatf("STATUS %h when idle", value));
     expect_states(16'h0000);
     check_discards();
+
+    case_abandon_at_hold();
+    case_abandon_at_release();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2736,6 +2747,7 @@ module damavand_ris_tb;
 
     case_last_copy_read();
     case_unexpected_returns();
+    case_copyback_rate();
     drain();
     check_discards();
   endtask
@@ -2953,6 +2965,8 @@ module damavand_ris_tb;
     wait_cycles(300);
     drain();
     check_discards();
+
+    case_reset_in_answer();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -3651,6 +3665,9 @@ module damavand_ris_tb;
     free_map_fill();
     clear_all_irq();
     expect_states(16'h0000);
+
+    case_fault_at_take();
+    case_fault_at_pair_end();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -4135,6 +4152,501 @@ module damavand_ris_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Copy-back walk rate
+  // ----------------------------------------------------------------------------
+
+  // Every copy-back read returns 8D - 24 cycles after the scheduler takes it, which leaves
+  // 24 cycles of the 8D round trip to the block's own paths. From one round trip after the
+  // start of the walk until its last read, copy-back must then take one egress slot in four.
+  // D is first counted as the reads that a copy issues while the tap is held.
+  task automatic case_copyback_rate();
+    int     depth;
+    int     round_trip;
+    longint reads;
+    longint start;
+    longint quiet_since;
+    longint count;
+    longint length;
+    longint scaled;
+    note("case: copy-back walk rate");
+    gen_on = 1'b0;
+    drain();
+    sch_cmd_ready_pct   = 100;
+    sch_wdata_ready_pct = 100;
+    tap_noise_pct       = 0;
+    set_timer(T_CB_TIMEOUT, 3000);
+
+    // table depth
+    set_copy_limit(1, 7);
+    tap_hold = 1'b1;
+    reads    = cb_read_count;
+    fault(4'b0010);
+    wait_walk(1, 1, 8000);
+    start       = cycle;
+    quiet_since = cycle;
+    count       = cb_read_count;
+    while (cycle - quiet_since < 40 && cycle - start < 1000) begin
+      wait_cycles(1);
+      if (cb_read_count != count) begin
+        count       = cb_read_count;
+        quiet_since = cycle;
+      end
+    end
+    depth    = int'(cb_read_count - reads);
+    tap_hold = 1'b0;
+    note($sformatf("copy-back table of %0d entries", depth));
+    if (depth < TABLE_MIN || depth > TABLE_MAX) begin
+      fail($sformatf("copy-back walk stopped after %0d reads with the tap held", depth));
+      depth = TABLE_MIN;
+    end
+    wait_until_copied(1, 20000);
+    wait_state(1, ST_IN_SERVICE, 400);
+
+    // walk of 256 addresses at a fixed round trip
+    round_trip    = 8 * depth - 24;
+    tap_delay_min = round_trip;
+    tap_delay_max = round_trip;
+    spacing_check = 1'b1;
+    set_copy_limit(3, 7);
+    fault(4'b0010);
+    wait_walk(1, 1, 8000);
+    start = last_cb_read_t + round_trip;
+    while (cycle < start) wait_cycles(1);
+    count = cb_command_count;
+    while (!walk_issued_all && walk_rank == 1 && cycle - start < 8000) wait_cycles(1);
+    length = last_cb_read_t - start;
+    count  = cb_command_count - count;
+    scaled = length > 0 ? (10000 * count) / length : 0;
+    note($sformatf("copy-back walk at D = %0d, round trip %0d: %0d commands in %0d cycles, %0d.%02d%% of the egress slots",
+                   depth, round_trip, count, length, scaled / 100, scaled % 100));
+    // half a percent covers the slots at the two ends of the window
+    if (!walk_issued_all) begin
+      fail("copy-back walk of 256 addresses did not reach its last read");
+    end else if (scaled < 2450) begin
+      fail($sformatf("copy-back walk at %0d.%02d%% of the egress slots with D = %0d and a round trip of %0d cycles, 25%% expected",
+                     scaled / 100, scaled % 100, depth, round_trip));
+    end
+    wait_until_copied(1, 20000);
+    wait_state(1, ST_IN_SERVICE, 400);
+    spacing_check = 1'b0;
+    tap_delay_min = 4;
+    tap_delay_max = 30;
+    tap_noise_pct = 10;
+    clear_all_irq();
+    set_copy_limit(1, 3);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Sequencer hand-over cases
+  // ----------------------------------------------------------------------------
+
+  // Each trial of a sweep starts from a core reset, with short timers and a copy of eight
+  // addresses, so that no trial inherits the state of the one before.
+  task automatic trial_start();
+    core_reset();
+    wait_cycles(12);
+    reinit_after_core_reset(1'b0);
+    set_copy_limit(0, 0);
+  endtask
+
+  // fault pulse driven in cycle target
+  task automatic fault_at(logic [3:0] ranks, longint target);
+    while (cycle < target - 1) wait_cycles(1);
+    @(posedge clk_core);
+    #1;
+    fault_request = ranks;
+    wait (fault_request == '0);
+    wait_cycles(3);
+  endtask
+
+  task automatic wait_mrs(int count, int max_cycles);
+    longint start;
+    start = cycle;
+    while (!(seq_step == Q_MRS && seq_mrs_count >= count) && cycle - start < max_cycles) wait_cycles(1);
+    if (!(seq_step == Q_MRS && seq_mrs_count >= count)) fail($sformatf("MRS %0d of the sequence not seen", count));
+  endtask
+
+  // the control update of the running sequence has started
+  task automatic wait_ctrlupd(int max_cycles);
+    longint start;
+    start = cycle;
+    while (t_ctrlupd_rise < start && cycle - start < max_cycles) wait_cycles(1);
+    if (t_ctrlupd_rise < start) fail("dfi_ctrlupd_req did not rise");
+  endtask
+
+  function automatic string offset_text(int rank, longint rise, longint reference, string event_name);
+    longint delta;
+    string  cycles;
+    string  side;
+    delta  = rise - reference;
+    cycles = "cycles";
+    side   = "after";
+    if (delta == 1 || delta == -1) cycles = "cycle";
+    if (delta < 0) side = "before";
+    if (delta == 0) return $sformatf("fault on rank %0d rising as %s", rank, event_name);
+    return $sformatf("fault on rank %0d rising %0d %s %s %s", rank, delta < 0 ? -delta : delta, cycles, side, event_name);
+  endfunction
+
+  // An abandon while REFRESH_HOLD is on its way out must stop the WINDOW_LIMIT count, so
+  // that the next recovery runs in full. The fault is swept over the cycles around the one
+  // in which REFRESH_HOLD passes E3, timed from MR1 on sch_cmd. It falls on the partner of
+  // the rank in recovery, and rank 3 of the other pair faults 400 cycles later, or on the
+  // rank itself, whose restarted recovery powers the rank off for longer than WINDOW_LIMIT.
+  task automatic case_abandon_at_hold();
+    longint hold_delay;
+    note("case: abandon while REFRESH_HOLD leaves");
+    trial_start();
+    set_timer(T_WINDOW_LIMIT, 300);
+    fault(4'b0010);
+    wait_mrs(3, 4000);
+    hold_delay = -t_last_mrs;
+    wait_step(Q_WINDOW, 400);
+    hold_delay += t_hold;
+    note($sformatf("REFRESH_HOLD leaves %0d cycles after MR1", hold_delay));
+
+    for (int own = 0; own < 2; own++) begin
+      for (longint offset = hold_delay - 12; offset <= hold_delay + 1; offset++) begin
+        int          rank;
+        int          started;
+        int          completed;
+        longint      base;
+        longint      start;
+        string       label;
+        logic [31:0] value;
+        trial_start();
+        set_timer(T_WINDOW_LIMIT, 300);
+        if (own) begin
+          set_timer(T_OFF, 350);
+          set_timer(T_PGOOD_TIMEOUT, 600);
+        end
+        fault(4'b0010);
+        wait_mrs(3, 4000);
+        base         = t_last_mrs;
+        seq_abort_ok = 1'b1;
+        fault_at(own ? 4'b0010 : 4'b0001, base + offset);
+        label = offset_text(own ? 1 : 0, fault_rise_t, base + hold_delay, "REFRESH_HOLD leaves");
+
+        if (own) begin
+          rank = 1;
+        end else begin
+          // pair 0 lost, then a fault on rank 3 with the other pair in service
+          rank = 3;
+          wait_cycles(100);
+          seq_forget();
+          expect_two_states(0, ST_LOST, 1, ST_LOST, label);
+          wait_irq_status(8'h30, 200);
+          while (cycle < fault_rise_t + 400) wait_cycles(1);
+          fault(4'b1000);
+        end
+        started   = seq_started[rank];
+        completed = seq_completed[rank];
+        start     = cycle;
+        while (seq_completed[rank] == completed && cycle - start < 3000) wait_cycles(1);
+        if (seq_completed[rank] == completed) begin
+          read_states(value);
+          fail($sformatf("%s: recovery of rank %0d did not run to its end (%0d RANK_OFFLINE, RANK_STATE %h, pwr_en %b)",
+                         label, rank, seq_started[rank] - started, value[15:0], pwr_en));
+          continue;
+        end
+        wait_until_copied(rank, 4000);
+        wait_state(rank, ST_IN_SERVICE, 400);
+      end
+    end
+    clear_all_irq();
+  endtask
+
+  // The sequencer's abandon falls in the cycle in which REFRESH_RELEASE passes E3, through a
+  // fault on the partner (pair rule) or on the rank itself (restart). The window must close
+  // with one REFRESH_RELEASE, and a fault on the rank itself must restart its recovery. The
+  // PHY never acknowledges the control update, so REFRESH_RELEASE follows the rise of
+  // dfi_ctrlupd_req by CTRLUPD_MIN and a fixed delay.
+  task automatic case_abandon_at_release();
+    longint release_delay;
+    note("case: abandon as REFRESH_RELEASE passes E3");
+    phy_ack_mode = ACK_NEVER;
+    trial_start();
+    set_timer(T_CTRLUPD_MIN, 20);
+    fault(4'b0001);
+    wait_ctrlupd(4000);
+    wait_sequence_done(0, 400);
+    release_delay = t_release - t_ctrlupd_rise;
+    note($sformatf("REFRESH_RELEASE leaves %0d cycles after dfi_ctrlupd_req rises", release_delay));
+
+    for (int own = 0; own < 2; own++) begin
+      for (longint offset = release_delay - 8; offset <= release_delay + 2; offset++) begin
+        int     releases;
+        int     started;
+        longint base;
+        longint start;
+        string  label;
+        trial_start();
+        set_timer(T_CTRLUPD_MIN, 20);
+        fault(4'b0001);
+        wait_ctrlupd(4000);
+        base         = t_ctrlupd_rise;
+        releases     = release_count;
+        started      = seq_started[0];
+        seq_abort_ok = 1'b1;
+        fault_at(own ? 4'b0001 : 4'b0010, base + offset);
+        label = offset_text(own ? 0 : 1, fault_rise_t, base + release_delay, "REFRESH_RELEASE leaves");
+        wait_cycles(20);
+        abort_copy(0);
+        wait_cycles(80);
+        if (release_count - releases != 1) begin
+          fail($sformatf("%s: %0d REFRESH_RELEASE commands closed one REFRESH_HOLD", label, release_count - releases));
+        end
+        if (own) begin
+          start = cycle;
+          while (seq_started[0] == started && cycle - start < timer_value[T_DRAIN] + 300) wait_cycles(1);
+          if (seq_started[0] == started) fail($sformatf("%s: no recovery of rank 0 followed its fault", label));
+        end else begin
+          expect_two_states(0, ST_LOST, 1, ST_LOST, label);
+          if (pwr_en[0] !== 1'b1) fail($sformatf("%s: pwr_en[0] low after the pair was lost", label));
+          seq_forget();
+        end
+      end
+    end
+    phy_ack_mode = ACK_NORMAL;
+    trial_start();
+    clear_all_irq();
+  endtask
+
+  // A fault taken in the cycle in which the sequencer takes a waiting rank must act on that
+  // run. The fault on the partner is swept over the cycles before RANK_OFFLINE, timed from the
+  // rank's own fault with the sequencer free, and the run must be abandoned before the supply
+  // is touched. A new fault on the rank itself, while it waits behind the recovery of rank 2,
+  // is swept over the cycles around the end of that recovery, and the restarted recovery must
+  // take its step 0 drain before the supply goes off.
+  task automatic case_fault_at_take();
+    longint take_delay;
+    note("case: fault as the sequencer takes a rank");
+
+    // partner fault, sequencer free
+    trial_start();
+    begin
+      int started;
+      started = seq_started[0];
+      fault_at(4'b0001, cycle + 2);
+      wait_offline(0, started, 400);
+      take_delay = t_offline - fault_rise_t;
+      note($sformatf("RANK_OFFLINE leaves %0d cycles after the fault", take_delay));
+    end
+    for (longint offset = take_delay - 12; offset <= take_delay + 1; offset++) begin
+      int     holds;
+      longint base;
+      longint fell;
+      string  label;
+      trial_start();
+      fault_at(4'b0001, cycle + 2);
+      base         = fault_rise_t;
+      holds        = hold_count;
+      seq_abort_ok = 1'b1;
+      fault_at(4'b0010, base + offset);
+      label = offset_text(1, fault_rise_t, base + take_delay, "RANK_OFFLINE leaves");
+      fell  = 0;
+      repeat (200) begin
+        wait_cycles(1);
+        if (fell == 0 && (pwr_en[0] !== 1'b1 || dfi_reset_n[0] !== 1'b1)) fell = cycle;
+      end
+      if (fell != 0) begin
+        fail($sformatf("%s: recovery of rank 0 not abandoned, pwr_en[0] and dfi_reset_n[0] low %0d cycles after the fault",
+                       label, fell - fault_rise_t));
+      end
+      if (hold_count != holds) fail($sformatf("%s: REFRESH_HOLD after the pair was lost", label));
+      expect_two_states(0, ST_LOST, 1, ST_LOST, label);
+      wait_irq_status(8'h30, 200);
+      seq_forget();
+    end
+
+    // own fault, rank 0 waiting while rank 2 is recovered
+    phy_ack_mode = ACK_NEVER;
+    trial_start();
+    set_timer(T_CTRLUPD_MIN, 20);
+    fault(4'b0100);
+    wait_step(Q_MRS, 4000);
+    fault(4'b0001);
+    wait_ctrlupd(4000);
+    begin
+      int started;
+      started = seq_started[0];
+      wait_offline(0, started, 400);
+      take_delay = t_offline - t_ctrlupd_rise;
+      note($sformatf("RANK_OFFLINE of the waiting rank leaves %0d cycles after dfi_ctrlupd_req rises", take_delay));
+    end
+    for (longint offset = take_delay - 10; offset <= take_delay + 2; offset++) begin
+      int     started;
+      longint base;
+      longint fell;
+      longint start;
+      string  label;
+      trial_start();
+      set_timer(T_CTRLUPD_MIN, 20);
+      fault(4'b0100);
+      wait_step(Q_MRS, 4000);
+      fault(4'b0001);
+      wait_ctrlupd(4000);
+      base         = t_ctrlupd_rise;
+      started      = seq_started[0];
+      seq_abort_ok = 1'b1;
+      fault_at(4'b0001, base + offset);
+      label = offset_text(0, fault_rise_t, base + take_delay, "RANK_OFFLINE leaves");
+      fell  = 0;
+      start   = cycle;
+      while (fell == 0 && cycle - start < timer_value[T_DRAIN] + 300) begin
+        wait_cycles(1);
+        if (pwr_en[0] !== 1'b1) fell = cycle;
+
+        // the RANK_OFFLINE of the abandoned run may still leave
+        if (seq_started[0] != started && cycle - fault_rise_t < 12) begin
+          started      = seq_started[0];
+          seq_abort_ok = 1'b1;
+        end
+      end
+      if (fell == 0) begin
+        fail($sformatf("%s: rank 0 not powered off after its new fault", label));
+      end else if (fell - fault_rise_t < timer_value[T_DRAIN] + timer_value[T_OFFLINE_WAIT]) begin
+        fail($sformatf("%s: pwr_en[0] fell %0d cycles after the fault, within DRAIN_TIME + OFFLINE_WAIT (%0d)",
+                       label, fell - fault_rise_t, timer_value[T_DRAIN] + timer_value[T_OFFLINE_WAIT]));
+      end
+    end
+    phy_ack_mode = ACK_NORMAL;
+    trial_start();
+    clear_all_irq();
+  endtask
+
+  // A fault on the partner taken in the cycle in which a pair restart ends must act: either
+  // the pair run ends with both ranks LOST, or rank 1 is parked and recovered. The fault is
+  // swept over the cycles around the one in which the second rank's REFRESH_RELEASE leaves.
+  task automatic case_fault_at_pair_end();
+    longint end_delay;
+    note("case: fault as a pair restart ends");
+    phy_ack_mode = ACK_NEVER;
+    trial_start();
+    set_timer(T_CTRLUPD_MIN, 20);
+    fault(4'b0011);
+    wait_cycles(50);
+    clear_all_irq();
+    restart_pair(0);
+    while (!pair_first_done && pair_restart) wait_cycles(1);
+    wait_ctrlupd(4000);
+    end_delay = -t_ctrlupd_rise;
+    wait_pair_restart(400);
+    end_delay += t_release;
+    note($sformatf("the pair restart's last REFRESH_RELEASE leaves %0d cycles after dfi_ctrlupd_req rises", end_delay));
+
+    for (longint offset = end_delay - 6; offset <= end_delay + 3; offset++) begin
+      int          started;
+      longint      base;
+      longint      start;
+      string       label;
+      logic [31:0] value;
+      logic [31:0] status;
+      trial_start();
+      set_timer(T_CTRLUPD_MIN, 20);
+      fault(4'b0011);
+      wait_cycles(50);
+      clear_all_irq();
+      restart_pair(0);
+      start = cycle;
+      while (!pair_first_done && pair_restart && cycle - start < 4000) wait_cycles(1);
+      wait_ctrlupd(4000);
+      base         = t_ctrlupd_rise;
+      started      = seq_started[1];
+      seq_abort_ok = 1'b1;
+      fault_at(4'b0010, base + offset);
+      label = offset_text(1, fault_rise_t, base + end_delay, "the pair restart's last REFRESH_RELEASE leaves");
+      wait_cycles(timer_value[T_DRAIN] + 100);
+      seq_abort_ok   = 1'b0;
+      copy_forbidden = 1'b0;
+      read_states(value);
+      apb_read(R_IRQ_STATUS, status);
+      if (state_of(value, 0) == ST_LOST && state_of(value, 1) == ST_LOST) begin
+        if (status[5:4] != 2'b11) fail($sformatf("%s: pair run ended with IRQ_STATUS %h", label, status[7:0]));
+      end else if (seq_started[1] != started || state_of(value, 1) != ST_IN_SERVICE) begin
+        wait_offline(1, started, 400);
+        wait_until_copied(1, 4000);
+        wait_state(1, ST_IN_SERVICE, 400);
+      end else begin
+        fail($sformatf("%s: pair in service with no recovery of rank 1 (RANK_STATE %h, IRQ_STATUS %h)",
+                       label, value[15:0], status[7:0]));
+      end
+    end
+    phy_ack_mode = ACK_NORMAL;
+    trial_start();
+    clear_all_irq();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Core reset against an APB answer
+  // ----------------------------------------------------------------------------
+
+  // A core reset is swept over every clk_core cycle of three accesses with the links
+  // running: a read of ID, a read of an unmapped offset and a write of RANK_VALID, which the
+  // register refuses while the links run. An answer without pslverr must carry the read data
+  // or the write's effect.
+  task automatic case_reset_in_answer();
+    int          lengths [2];
+    logic [31:0] result;
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    string       names [3] = '{"read of ID", "read of unmapped 0x300", "RANK_VALID write"};
+    note("case: core reset against an APB answer");
+    gen_on = 1'b0;
+    drain();
+    transfer_length(lengths[0], lengths[1]);
+    for (int kind = 0; kind < 3; kind++) begin
+      int refused;
+      refused = 0;
+      for (int offset = 0; offset <= lengths[1] + 3; offset++) begin
+        string label;
+        @(negedge pclk);
+        case (kind)
+          0:       apb_start(1'b0, R_ID, 32'h0);
+          1:       apb_start(1'b0, 12'h300, 32'h0);
+          default: apb_start(1'b1, R_RANK_VALID, 32'hF);
+        endcase
+        repeat (offset) @(negedge clk_core);
+        core_reset_left = 10;
+        apb_finish(result, error, aborted);
+        do @(negedge clk_core); while (core_reset_left > 0 || !rst_core_n);
+        wait_cycles(12);
+        for (int i = 0; i < TIMER_COUNT; i++) timer_value[i] = TIMER_RESET[i];
+        cb_last_row = 15'h7FFF;
+        cb_last_col = 7'h7F;
+        read_states(value);
+        label = $sformatf("%s with a core reset %0d clk_core cycles into the access", names[kind], offset);
+        if (error) refused++;
+        case (kind)
+          0: if (!error && result != ID_VALUE) fail($sformatf("%s: %h without pslverr", label, result));
+          1: if (!error) fail($sformatf("%s: %h without pslverr", label, result));
+          default: begin
+            if (!error && value[15:0] != 16'h0000) begin
+              fail($sformatf("%s: no pslverr and no effect (RANK_STATE %h)", label, value[15:0]));
+            end
+            if (error && value[15:0] != 16'h4444) begin
+              fail($sformatf("%s: pslverr, but RANK_STATE %h", label, value[15:0]));
+            end
+          end
+        endcase
+
+        // links running again for the next access
+        if (value[15:0] == 16'h4444) begin
+          ranks_valid_and_start();
+        end else begin
+          for (int r = 0; r < 4; r++) tl_set(r, ST_IN_SERVICE, cycle, cycle);
+          start_links();
+        end
+      end
+      note($sformatf("%s: %0d of %0d accesses answered with pslverr", names[kind], refused, lengths[1] + 4));
+    end
+    program_timers();
+    set_copy_limit(1, 3);
+    drain();
+    check_discards();
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Start and watchdog
   // ----------------------------------------------------------------------------
 
@@ -4233,6 +4745,10 @@ module damavand_ris_tb;
     t_init_rise       = 0;
     t_zqcl            = 0;
     t_ctrlupd_rise    = 0;
+    t_release         = 0;
+    hold_count        = 0;
+    release_count     = 0;
+    fault_rise_t      = 0;
     seq_rank          = 0;
     seq_mrs_count     = 0;
     seq_lane          = 0;
