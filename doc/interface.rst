@@ -338,7 +338,8 @@ just after presetn is released or straight after the previous access can take up
 and a synchronizer that resolves late adds one. apb_pslverr is valid in the cycle in which apb_pready
 is high.
 An access completes with apb_pslverr high and no effect when its address is unmapped, when it is a write
-that the register refuses, or when the core is in reset. Read data is valid only when apb_pslverr is
+that the register refuses, or when the core is in reset. An access that a core reset interrupts
+completes with its own response or with apb_pslverr high. Read data is valid only when apb_pslverr is
 low.
 
 Bits outside the fields given below read as zero and are ignored when written. A write to a read-only
@@ -569,8 +570,9 @@ every command passes, one per cycle.
 |                                | once its skid is full, until a buffer is freed.                    |
 +--------------------------------+--------------------------------------------------------------------+
 | Copy-back table full (D        | The walker issues no read until an entry retires. Copy-back writes |
-| entries in flight)             | continue. Whether a ready copy-back write or the next read takes   |
-|                                | the copy-back grant is free.                                       |
+| entries in flight)             | continue. When a copy-back read and a copy-back write are both     |
+|                                | ready, the grant goes to the kind that did not take the previous   |
+|                                | copy-back grant.                                                   |
 +--------------------------------+--------------------------------------------------------------------+
 | Two ranks of a pair and one    | Commands leave in acceptance order through the pair-bank order     |
 | bank (queues {r, b} and {p,    | list, also while a rank is PARKED. The pair and bank then wait     |

@@ -330,10 +330,12 @@ restart. Both ranks stay LOST with LOST[r] and LOST[p] set, and a new RESTART wi
 pair restart that still waits for its drain or for the sequencer is not affected. A RESTART that does
 not meet the conditions in the table is refused with pslverr and has no effect.
 
-The sequencer registers the faults of the pair that it is running, so a running recovery is abandoned
-one cycle after the state table has taken the fault. A step that completes in the cycle of the fault
-still takes effect, and a time-out in that cycle ends the recovery as a time-out. A time-out in the
-cycle of the abandon is not taken.
+The sequencer registers the faults of the pair that it is running, and in the cycle in which it takes a
+waiting rank those of that rank's pair, so a recovery is abandoned one cycle after the state table has
+taken the fault, also when it starts in that cycle. A step that completes in the cycle of the fault
+still takes effect, and a time-out in that cycle ends the recovery as a time-out. The end of a pair
+restart is the exception, because a fault in its last cycle keeps both ranks LOST, and the abandon that
+follows sets LOST[r] and LOST[p] without DONE. A time-out in the cycle of the abandon is not taken.
 
 4.4 Ordering rules
 ------------------
@@ -367,10 +369,13 @@ cycles, so its share of the egress never exceeds 25%. Each address needs two gra
 so the walk advances at most one address in eight cycles. A full rank is 2^15 rows by 8 banks by 128
 columns, or 2^25 bursts, which takes at least 2^25 x 8 x 13.333 ns = 3.6 s.
 
-The table must hold every copy-back read for its round trip through the scheduler and the memory. At
-one address in eight cycles, D entries keep the walk at full rate for a round trip of up to 8D cycles,
-which is 128 cycles (1.7 us) at the smallest legal depth of 16. Each entry costs about 100 cells, so the
-legal range of D moves the size by about 3,200 cells.
+When a copy-back read and a copy-back write are both ready, they take the copy-back grant in turn. The
+table must hold every copy-back read for its round trip through the scheduler and the memory. At one
+address in eight cycles, D entries keep the walk at full rate while each entry is held for at most 8D
+cycles, from its read at E3 to its write at E3. The block's own part of that time is 11 cycles, so the
+round trip at the ports, from the scheduler's acceptance of the read to its return on the tap, may be up
+to 8D - 11 cycles, which is 117 cycles (1.56 us) at the smallest legal depth of 16. Each entry costs
+about 100 cells, so the legal range of D moves the size by about 3,200 cells.
 
 Copy-back tags run from 0xC0 to 0xC0+D-1, which is 0xEF at D = 48, and the front end uses 0x00 to 0xBF.
 When no copy-back read returns for CB_READ_TIMEOUT cycles while at least one is outstanding, the copy

@@ -2638,6 +2638,32 @@ module damavand_ris_tb;
       strict_timing = 1'b1;
     end
 
+    // REFRESH_RELEASE held at the output: the window stays open until it leaves
+    strict_timing = 1'b0;
+    sch_hold_code = MC_REFRESH_RELEASE;
+    fault(4'b0010);
+    wait_step(Q_WINDOW, 6000);
+    begin
+      longint start;
+      start = cycle;
+      while (sch_cmd_allow != 0 && cycle - start < 6000) wait_cycles(1);
+      if (sch_cmd_allow != 0) fail("REFRESH_RELEASE never reached the output");
+    end
+    wait_cycles(40);
+    apb_read(R_STATUS, value);
+    if (value[6] != 1'b1 || value[2] != 1'b1) begin
+      fail($sformatf("STATUS %h while REFRESH_RELEASE waits at the output", value));
+    end
+    read_states(value);
+    if (state_of(value, 1) != ST_STEERED) begin
+      fail($sformatf("rank 1 left STEERED while REFRESH_RELEASE waits at the output: %h", value));
+    end
+    sch_cmd_allow = -1;
+    wait_sequence_done(1, 6000);
+    wait_until_copied(1, 30000);
+    wait_state(1, ST_IN_SERVICE, 400);
+    strict_timing = 1'b1;
+
     // one more with the shadows and codes rewritten
     program_codes();
     fault(4'b0001);
