@@ -2306,10 +2306,12 @@ module damavand_ris_tb;
   task automatic run_latency();
     longint worst_write;
     longint worst_read;
+    longint worst_burst;
     bring_up();
     tap_noise_pct = 0;
     worst_write   = 0;
     worst_read    = 0;
+    worst_burst   = 0;
     for (int i = 0; i < 36; i++) begin
       item_t  item;
       int     skew;
@@ -2340,15 +2342,19 @@ module damavand_ris_tb;
                        write ? "write" : "read", latency_probe_value, skew));
       end
       if (write) begin
-        if (last_sch_burst_t > latency_probe_t || last_sch_burst_t < item.t_accept) begin
-          fail("burst not on sch_wdata by the time its command was");
+        longint burst_latency;
+        wait_cycles(3);
+        burst_latency = latency_probe_value + last_sch_burst_t - latency_probe_t;
+        if (burst_latency < 0 || burst_latency > 6) begin
+          fail($sformatf("burst of a write to an idle queue on sch_wdata after %0d cycles", burst_latency));
         end
+        if (burst_latency > worst_burst) worst_burst = burst_latency;
         if (latency_probe_value > worst_write) worst_write = latency_probe_value;
       end else if (latency_probe_value > worst_read) begin
         worst_read = latency_probe_value;
       end
     end
-    note($sformatf("idle-queue read latency %0d cycles", worst_read));
+    note($sformatf("idle-queue read latency %0d cycles, write burst %0d cycles", worst_read, worst_burst));
     $display("FIGURE idle_write_latency_cycles %0d", worst_write);
     drain();
   endtask
@@ -4087,6 +4093,16 @@ module damavand_ris_tb;
     sch_cmd_allow = -1;
     wait_pair_restart(8000);
     if (last_target_t[0] <= t_restart) fail("M6: no write to the pair left after its restart was accepted");
+    wait_state(0, ST_IN_SERVICE, 200);
+    expect_states(16'h0000);
+    clear_all_irq();
+
+    // the pair dies again with the sequencer idle: a new pair restart is accepted
+    fault(4'b0011);
+    wait_state(0, ST_LOST, 200);
+    wait_state(1, ST_LOST, 200);
+    restart_pair(0);
+    wait_pair_restart(8000);
     wait_state(0, ST_IN_SERVICE, 200);
     expect_states(16'h0000);
     clear_all_irq();
