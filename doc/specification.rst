@@ -832,6 +832,16 @@ to 0.1 ns rather than to 0. With a margin of 0.02 ns the trial checkout of 3bca5
 functional round at +0.008 ns on the round's parasitics and at -0.064 ns at sign-off: the re-route of
 the nets that the round had touched moved the worst setup by 0.072 ns.
 
+Where that re-route still leaves an SRAM read-port input short, a last stage on the routed database
+delays the macro's read clock (flow/eco_read_clock.tcl). On the extraction of the last functional
+round it reads the worst setup slack of each macro's addr1 and csb1 pins, and gives a macro below
+0.02 ns the fewest clkbuf_2 stages ahead of its clk1 leaf that bring it there, at the same 0.15 ns of
+setup and 0.067 ns of hold a stage as the write clocks. The read data and the read-port hold pay for
+them, and the stage stops with an error if either would keep less than 0.1 ns. Only the nets on both
+sides of a stage are routed again, and they are checked for antennas. In run 020 the re-route of the
+third round left the queue macro's addr1[0] at -0.0297 ns at ss, with 4.75 ns on its read data and
+0.92 ns of hold on its read port at ff, and the stage gave its clk1 one clkbuf_2.
+
 12 Clock tree
 =============
 
@@ -894,7 +904,8 @@ pin arrives no more than 0.05 ns before the mean, at most four. Its clkbuf_8 alo
 load, clocked the write ports 0.37 ns before the mean and 0.55 ns before the registers that launch
 their data in run 010, where 130 write-port endpoints missed setup at ss by up to 0.871 ns (design
 review finding T4). The read clock (clk1) stays at its clkbuf_8 alone, since the read data leaves the
-macro after the falling edge of clk1 and its register has half a period.
+macro after the falling edge of clk1 and its register has half a period, unless the last stage of the
+routed repair delays it (section 11.6).
 
 The routed repair (section 11.6) gives a write clock up to four further clkbuf_2 stages a round: the
 fewest that bring its port's worst setup slack at ss to 0.02 ns, counting 0.15 ns of setup and

@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_stage 5_6_antennas.odb
+load_stage 5_7_read_clock.odb
 
 # Filler only, no decap: decap cells placed after routing can break the
 # spacing to wires already drawn over them.

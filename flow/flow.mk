@@ -189,7 +189,19 @@ $(eval $(call ris_eco,4,5_5_antennas,5_5_extract,5_6_eco))
 $(eval $(call ris_antennas,5_6))
 $(RIS_BUILD)/5_6_eco.stamp: $(RIS_ROOT)/constraints/shift.sdc
 
-$(eval $(call ris_stage,final,fill,5_6_antennas))
+# SRAM read-clock delay stages, on the last functional round's extraction
+$(RIS_BUILD)/5_7_read_clock.stamp: $(RIS_BUILD)/5_6_antennas.odb $(RIS_BUILD)/5_5_extract_slow.spef \
+                                   $(RIS_ROOT)/flow/eco_read_clock.tcl $(RIS_ROOT)/flow/eco_route.tcl \
+                                   $(RIS_ROOT)/flow/sram_ports.tcl $(RIS_COMMON) FORCE
+	$(call write_stamp,5_7_read_clock)
+
+$(RIS_BUILD)/5_7_read_clock.odb: $(RIS_BUILD)/5_7_read_clock.stamp
+	@mkdir -p $(RIS_BUILD)/logs $(RIS_BUILD)/reports
+	export RIS_STDOUT=$(RIS_BUILD)/logs/5_7_read_clock.stdout && \
+	  $(call ris_openroad,$(RIS_THREADS_5_2_route)) -log $(RIS_BUILD)/logs/5_7_read_clock.log flow/eco_read_clock.tcl \
+	  > $(RIS_BUILD)/logs/5_7_read_clock.stdout || { tail -20 $(RIS_BUILD)/logs/5_7_read_clock.stdout; exit 1; }
+
+$(eval $(call ris_stage,final,fill,5_7_read_clock))
 $(RIS_BUILD)/final.stamp: $(RIS_ROOT)/flow/parasitics.tcl
 
 .PHONY: floorplan place cts route final gds eco
@@ -199,7 +211,7 @@ cts:       $(RIS_BUILD)/4_3_shift_hold.odb
 route:     $(RIS_BUILD)/5_2_route.odb
 final:     $(RIS_BUILD)/final.odb
 gds:       $(RIS_BUILD)/final.gds
-eco:       $(RIS_BUILD)/5_6_antennas.odb
+eco:       $(RIS_BUILD)/5_7_read_clock.odb
 
 # ============================================================================
 # GDS
