@@ -104,7 +104,8 @@ global_connect
 set_dont_touch $address_drivers
 
 # Route
-# The nets on both sides of each stage are routed again.
+# The nets on both sides of each stage are routed again, and the clock port
+# nets below.
 set rerouted {}
 foreach stage_name $added {
   set inst [$block findInst $stage_name]
@@ -115,6 +116,25 @@ foreach stage_name $added {
     }
     lappend rerouted [$net getName]
   }
+}
+
+# A detailed route of a routed database that was read back drops the met4
+# segment between each clock pin and its via stack (flow/eco.tcl), so the
+# nets of both clock ports are routed again from a fresh guide.
+foreach port {clk_core pclk} {
+  set net [[$block findBTerm $port] getNet]
+  if {[$net getWireType] eq "FIXED"} continue
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $net setDoNotTouch $kept
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted [$net getName]
 }
 puts "eco read clock: [llength $added] stages, [llength $rerouted] nets to route again"
 global_route -end_incremental -allow_congestion
