@@ -18,3 +18,6 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,trunk,cell_area_um2,note
 017-clean-checkout,2026-12-25,GDS and whole sign-off,0.023,0.000,0.054,0,0 router markers; 0 DRC; LVS clean,"3,034 segments off on 167 trunk nets (rule of the time); 13,136 on 480 under specification 12.1",647581,"make signoff in a clean checkout of 7cdb9ca (110 min); 5 um macro keep-out above and below; synthesis buffers removed before placement; slew splits find nets by odb name; SIGNOFF FAIL (electrical: stale pending row only; record: area, excepted endpoints, wire length moved); record renewed from this build"
 018-drawn-trunk,2026-12-25,drawing stage and detailed route trial,not recorded,not recorded,not recorded,0,2 router markers on the first pass (met4 spacing to trunk obstructions at the north macro row); 0 on the second,"drawing: 152 of 5,062 trunk pins on 82 nets unconnected",not recorded,TRUNK_DRAWN trial on run 017's clock-tree database outside make; drawn trunk attempt 1 of 3; the global router left the 480 drawn nets alone with 0 overflow; stage setup +0.05 ns and hold +0.10 ns on unknown trunk parasitics; not followed past the first antenna round
 019-clean-checkout,2026-12-25,GDS and whole sign-off,0.023,0.000,0.054,0,0 router markers; 0 DRC; LVS clean,"13,136 segments off on 480 trunk nets (trunk routed with the signals)",647581,make signoff in a clean checkout of 3f627ae with TRUNK_DRAWN=0 (103 min); every database to final.odb has the MD5 of run 017; SIGNOFF PASS (record passes); own checks pass but trunk; make exits 2
+020-rtl-repair,2026-12-25,GDS and sign-off (stopped in DRC),-0.030,-0.030,0.066,0,0 router markers; LVS clean; DRC not judged,not run,not recorded,"make signoff in a clean checkout of bce5028 (six RTL repairs; 121 min to GDS beside two function runs); slack failed at ss on queue macro addr1[0] after the third routed repair round's re-route; stopped in DRC"
+021-read-clock-stage,2026-12-25,read-clock stage and whole sign-off,0.068,0.000,0.066,0,0 router markers; 0 DRC; LVS clean,"12,641 segments off on 478 trunk nets (trunk routed with the signals)",646241,"make gds at fe2a065 on run 020's build (only 5_7_read_clock, fill and GDS rebuilt): one clkbuf_2 ahead of the queue macro's clk1; signoff --record: SIGNOFF PASS; own checks pass but trunk"
+022-clean-checkout,2026-12-25,detailed route (stopped),not recorded,not recorded,not recorded,0,not routed,not run,not recorded,"make signoff in a clean checkout of fbbc4b4 moved to fe2a065 at the clock-tree stage; 3_5, 4_3 and 5_1 databases with run 020's MD5; stopped in the detailed route for time"
