@@ -45,8 +45,8 @@ without coupling to the block's nets. Run 017 has no signal wire on met5 (make l
 ========
 
 The Damavand-RIS Specification holds the clk_core insertion delay to every flip-flop and macro clock
-pin within 4.0 ns at ss_100C_1v60 with derates, and the routed layout of run 017 meets it (2.435 ns to
-3.189 ns, make insertion-report). The clock arrival at the block's registers on that layout is given
+pin within 4.0 ns at ss_100C_1v60 with derates, and the routed layout of run 021 meets it (2.311 ns to
+3.377 ns with the maximum-RC extraction, make insertion-report). The clock arrival at the block's registers on that layout is given
 below, from the sign-off timing of that run with the inputs driven by sky130_fd_sc_hd__buf_2. Each figure is midway
 between the early and late arrival of a register, and the mean is taken over every register of the
 clock.
@@ -56,12 +56,12 @@ clock.
 =============  ========  ==================  =========  ================
 Corner         Clock     Range (ns)          Mean (ns)  Port registers
 =============  ========  ==================  =========  ================
-ss_100C_1v60   clk_core  2.453 to 3.278          2.839  2.523 to 3.180
-ss_100C_1v60   pclk      0.852 to 0.893          0.874  0.852 to 0.893
-tt_025C_1v80   clk_core  1.402 to 1.850          1.611  1.443 to 1.818
-tt_025C_1v80   pclk      0.473 to 0.503          0.490  0.473 to 0.503
-ff_n40C_1v95   clk_core  0.950 to 1.236          1.083  0.981 to 1.213
-ff_n40C_1v95   pclk      0.323 to 0.346          0.336  0.323 to 0.346
+ss_100C_1v60   clk_core  2.162 to 3.164          2.718  2.388 to 3.079
+ss_100C_1v60   pclk      0.870 to 0.891          0.881  0.870 to 0.890
+tt_025C_1v80   clk_core  1.199 to 1.778          1.533  1.351 to 1.750
+tt_025C_1v80   pclk      0.484 to 0.500          0.493  0.485 to 0.499
+ff_n40C_1v95   clk_core  0.807 to 1.187          1.027  0.917 to 1.163
+ff_n40C_1v95   pclk      0.330 to 0.342          0.337  0.330 to 0.341
 =============  ========  ==================  =========  ================
 
 .. end clocks
@@ -86,16 +86,16 @@ top, from the pin to the capture register with its setup time, may take up to th
 minimum of 0.0 ns leaves the capture register's hold time to the top. Sign-off counts these delays from one register of
 each clock that lies nearest the mean, at its late arrival for setup and its early arrival for hold.
 The SDC views carry them as plain numbers, with that arrival added to each input delay and taken from
-each output delay. The arrivals of run 017, as the func SDC views write them, are given below.
+each output delay. The arrivals of run 021, as the func SDC views write them, are given below.
 
 .. table arrivals
 
 =============  =====================  =====================
 Corner         clk_core late, early   pclk late, early
 =============  =====================  =====================
-ss_100C_1v60   3.030, 2.648 ns        0.936, 0.813 ns
-tt_025C_1v80   1.692, 1.531 ns        0.514, 0.465 ns
-ff_n40C_1v95   1.137, 1.029 ns        0.353, 0.319 ns
+ss_100C_1v60   2.905, 2.532 ns        0.944, 0.819 ns
+tt_025C_1v80   1.609, 1.456 ns        0.518, 0.469 ns
+ff_n40C_1v95   1.078, 0.976 ns        0.353, 0.320 ns
 =============  =====================  =====================
 
 .. end arrivals
@@ -118,7 +118,7 @@ The block takes 1.5% per rail (27 mV at 1.80 V) from the feed points to its cell
 controller top must hold its own drop, from its supply to the feed points at both ends of every met5
 strap, within the other 1.5%. The block's analysis assumes 5 mW per SRAM macro, 50 mW for the ten,
 and the logic power from the switching activity of the sustained workload run. On the routed layout of
-run 017 the block's drop is 7.52 mV (0.42%) on VDD and 7.26 mV (0.40%) on VSS at the typical corner,
+run 021 the block's drop is 7.48 mV (0.42%) on VDD and 7.26 mV (0.40%) on VSS at the typical corner,
 which rests on the assumed macro power and is an estimate.
 
 6 Resets
@@ -156,7 +156,7 @@ Chain  Clock     Flip-flops  Pins (north edge, x)
 7      pclk      139         beside the APB pins
 =====  ========  ==========  ====================================
 
-The counts are those that make scan-sim traced and shifted on run 010 (8,630 flip-flops); on run 017 it
+The counts are those that make scan-sim traced and shifted on run 010 (8,630 flip-flops); on run 021 it
 shifted the same 8,630 flip-flops in 8 chains, and the counts per chain were not read again. In shift mode the tester holds test_mode and
 scan_en at 1 and clocks both clk_core and pclk at 20 MHz, with a budget of 20.0 ns on scan_in and
 scan_out counted from the chain's own clock. test_mode makes each reset synchronizer pass its raw
@@ -370,8 +370,8 @@ integration_tables.rst              the tables of sections 3, 4, 13.1 and 13.2 (
 ==================================  ======================================================================
 
 The GDS read-back fails unless the top cell is damavand_ris alone, every master placed in the DEF is a
-cell of the GDS with shapes, and each is placed as often as in the DEF. For run 017 it found 162
-masters and 437,381 instances, among them the ten SRAM macros with 4,083,009 shapes each.
+cell of the GDS with shapes, and each is placed as often as in the DEF. For run 021 it found 167
+masters and 437,696 instances, among them the ten SRAM macros with 4,083,009 shapes each.
 
 The SPEF of each corner is extracted with the kit's OpenRCX rules for that corner: maximum at
 ss_100C_1v60, nominal at tt_025C_1v80 and minimum at ff_n40C_1v95, the same rules that sign-off uses.
@@ -389,30 +389,30 @@ the table below sets the setup and hold slacks through four ports beside the sig
 =============  ==============  =====  ========  ========  ==========
 Corner         Port            Check  View      Sign-off  Difference
 =============  ==============  =====  ========  ========  ==========
-ss_100C_1v60   fe_wdata[122]   setup    3.9012    3.9026     -0.0014
-ss_100C_1v60   fe_wdata[122]   hold     1.6985    1.7001     -0.0016
-ss_100C_1v60   sch_cmd[21]     setup    6.0864    6.0849     +0.0015
-ss_100C_1v60   sch_cmd[21]     hold     1.0680    1.0665     +0.0015
-ss_100C_1v60   apb_paddr[10]   setup   20.5682   20.5682     +0.0000
-ss_100C_1v60   apb_paddr[10]   hold     1.3212    1.3213     -0.0001
-ss_100C_1v60   apb_prdata[27]  setup   21.3729   21.3729     +0.0000
-ss_100C_1v60   apb_prdata[27]  hold     1.1647    1.1647     +0.0000
-tt_025C_1v80   fe_wdata[122]   setup    5.3579    5.3578     +0.0001
-tt_025C_1v80   fe_wdata[122]   hold     0.9997    0.9998     -0.0001
-tt_025C_1v80   sch_cmd[21]     setup    6.8718    6.8718     +0.0000
-tt_025C_1v80   sch_cmd[21]     hold     0.5411    0.5411     +0.0000
-tt_025C_1v80   apb_paddr[10]   setup   21.7653   21.7653     +0.0000
-tt_025C_1v80   apb_paddr[10]   hold     0.6608    0.6608     +0.0000
-tt_025C_1v80   apb_prdata[27]  setup   22.1142   22.1141     +0.0001
-tt_025C_1v80   apb_prdata[27]  hold     0.5620    0.5620     +0.0000
-ff_n40C_1v95   fe_wdata[122]   setup    5.8965    5.8965     +0.0000
-ff_n40C_1v95   fe_wdata[122]   hold     0.6038    0.6038     +0.0000
-ff_n40C_1v95   sch_cmd[21]     setup    7.1577    7.1577     +0.0000
-ff_n40C_1v95   sch_cmd[21]     hold     0.3328    0.3328     +0.0000
-ff_n40C_1v95   apb_paddr[10]   setup   22.1316   22.1316     +0.0000
-ff_n40C_1v95   apb_paddr[10]   hold     0.4249    0.4249     +0.0000
-ff_n40C_1v95   apb_prdata[27]  setup   22.3685   22.3685     +0.0000
-ff_n40C_1v95   apb_prdata[27]  hold     0.3367    0.3367     +0.0000
+ss_100C_1v60   fe_wdata[122]   setup    4.4814    4.4841     -0.0027
+ss_100C_1v60   fe_wdata[122]   hold     1.1853    1.1879     -0.0026
+ss_100C_1v60   sch_cmd[21]     setup    6.1141    6.1113     +0.0028
+ss_100C_1v60   sch_cmd[21]     hold     1.0757    1.0732     +0.0025
+ss_100C_1v60   apb_paddr[10]   setup   20.6240   20.6239     +0.0001
+ss_100C_1v60   apb_paddr[10]   hold     1.2701    1.2700     +0.0001
+ss_100C_1v60   apb_prdata[27]  setup   21.5371   21.5371     +0.0000
+ss_100C_1v60   apb_prdata[27]  hold     0.9852    0.9852     +0.0000
+tt_025C_1v80   fe_wdata[122]   setup    5.6937    5.6936     +0.0001
+tt_025C_1v80   fe_wdata[122]   hold     0.7087    0.7087     +0.0000
+tt_025C_1v80   sch_cmd[21]     setup    6.8871    6.8872     -0.0001
+tt_025C_1v80   sch_cmd[21]     hold     0.5409    0.5409     +0.0000
+tt_025C_1v80   apb_paddr[10]   setup   21.7900   21.7900     +0.0000
+tt_025C_1v80   apb_paddr[10]   hold     0.6338    0.6338     +0.0000
+tt_025C_1v80   apb_prdata[27]  setup   22.2007   22.2007     +0.0000
+tt_025C_1v80   apb_prdata[27]  hold     0.4741    0.4741     +0.0000
+ff_n40C_1v95   fe_wdata[122]   setup    6.1238    6.1239     -0.0001
+ff_n40C_1v95   fe_wdata[122]   hold     0.4328    0.4327     +0.0001
+ff_n40C_1v95   sch_cmd[21]     setup    7.1675    7.1673     +0.0002
+ff_n40C_1v95   sch_cmd[21]     hold     0.3336    0.3337     -0.0001
+ff_n40C_1v95   apb_paddr[10]   setup   22.1471   22.1471     +0.0000
+ff_n40C_1v95   apb_paddr[10]   hold     0.4086    0.4086     +0.0000
+ff_n40C_1v95   apb_prdata[27]  setup   22.4173   22.4173     +0.0000
+ff_n40C_1v95   apb_prdata[27]  hold     0.2834    0.2834     +0.0000
 =============  ==============  =====  ========  ========  ==========
 
 .. end sdc
@@ -437,8 +437,8 @@ must not derate the block's instance again.
 
 The tables below set the main arcs of each model beside the same paths in the sign-off timing of the
 same database, as flow/integration_tables.py writes them (make integration-tables). The tables of
-sections 3, 4, 13.1 and 13.2 are written by that script, here from run 017's database and sign-off
-run (the record run of release 1.5). A sign-off setup
+sections 3, 4, 13.1 and 13.2 are written by that script, here from run 021's database and sign-off
+run (the record run of release 1.6). A sign-off setup
 figure is the arc that its slack implies, which is the period less the setup uncertainty, the external
 delay, the late reference arrival of section 4 and the slack. A clock-to-output figure is the period
 less the uncertainty and the external delay, plus the late reference arrival, less the slack. The
@@ -452,12 +452,12 @@ The figures at ss_100C_1v60 are given below (ns).
 =======================================  ======  ========  ==========
 Path                                     Model   Sign-off  Difference
 =======================================  ======  ========  ==========
-front-end input setup (fe_wdata[122])     0.268     0.000      +0.268
-scheduler clock-to-output (sch_cmd[21])   4.204     4.578      -0.374
-APB input setup (apb_paddr[10])           1.344     1.296      +0.048
-APB clock-to-output (apb_prdata[27])      2.259     2.363      -0.104
-clk_core to port registers, earliest      1.928     2.523      -0.595
-clk_core to port registers, latest        3.091     3.180      -0.090
+front-end input setup (fe_wdata[122])    -0.199    -0.456      +0.257
+scheduler clock-to-output (sch_cmd[21])   4.038     4.427      -0.389
+APB input setup (apb_paddr[10])           1.270     1.232      +0.038
+APB clock-to-output (apb_prdata[27])      2.101     2.207      -0.106
+clk_core to port registers, earliest      1.640     2.388      -0.748
+clk_core to port registers, latest        2.958     3.079      -0.121
 =======================================  ======  ========  ==========
 
 The figures at tt_025C_1v80 are given below (ns).
@@ -465,12 +465,12 @@ The figures at tt_025C_1v80 are given below (ns).
 =======================================  ======  ========  ==========
 Path                                     Model   Sign-off  Difference
 =======================================  ======  ========  ==========
-front-end input setup (fe_wdata[122])     0.032    -0.117      +0.149
-scheduler clock-to-output (sch_cmd[21])   2.254     2.453      -0.199
-APB input setup (apb_paddr[10])           0.549     0.521      +0.029
-APB clock-to-output (apb_prdata[27])      1.150     1.200      -0.050
-clk_core to port registers, earliest      1.133     1.443      -0.310
-clk_core to port registers, latest        1.723     1.818      -0.095
+front-end input setup (fe_wdata[122])    -0.210    -0.370      +0.159
+scheduler clock-to-output (sch_cmd[21])   2.142     2.355      -0.213
+APB input setup (apb_paddr[10])           0.516     0.492      +0.024
+APB clock-to-output (apb_prdata[27])      1.061     1.117      -0.056
+clk_core to port registers, earliest      0.928     1.351      -0.424
+clk_core to port registers, latest        1.634     1.750      -0.117
 =======================================  ======  ========  ==========
 
 The figures at ff_n40C_1v95 are given below (ns).
@@ -478,12 +478,12 @@ The figures at ff_n40C_1v95 are given below (ns).
 =======================================  ======  ========  ==========
 Path                                     Model   Sign-off  Difference
 =======================================  ======  ========  ==========
-front-end input setup (fe_wdata[122])    -0.002    -0.100      +0.099
-scheduler clock-to-output (sch_cmd[21])   1.481     1.612      -0.131
-APB input setup (apb_paddr[10])           0.335     0.315      +0.020
-APB clock-to-output (apb_prdata[27])      0.749     0.784      -0.035
-clk_core to port registers, earliest      0.770     0.981      -0.211
-clk_core to port registers, latest        1.151     1.213      -0.061
+front-end input setup (fe_wdata[122])    -0.158    -0.269      +0.111
+scheduler clock-to-output (sch_cmd[21])   1.398     1.544      -0.146
+APB input setup (apb_paddr[10])           0.316     0.300      +0.016
+APB clock-to-output (apb_prdata[27])      0.700     0.736      -0.035
+clk_core to port registers, earliest      0.621     0.917      -0.295
+clk_core to port registers, latest        1.085     1.163      -0.078
 =======================================  ======  ========  ==========
 
 .. end models
@@ -509,5 +509,5 @@ The following figures in these notes and in the views rest on assumptions and ar
   Sign-off and the timing models take it at its typical delays with the derates of the constraints
   (1.15 late and 0.90 early at ss_100C_1v60).
 * The IR drop of section 5, which assumes 5 mW for each SRAM macro.
-* The clock arrivals and arcs of sections 3, 4 and 13, which are those of run 017's database, the
+* The clock arrivals and arcs of sections 3, 4 and 13, which are those of run 021's database, the
   released one.

@@ -15,7 +15,7 @@ integration notes are in doc/integration.rst.
 
 ![Routed design](doc/layout_routed.png)
 
-The picture shows the routed design of run 017, the database of release 1.5: the north macro row with
+The picture shows the routed design of run 021, the database of release 1.6: the north macro row with
 write-data slices 0 to 3 and the queue macro, the south row with slices 4 to 8, and the logic in the
 central band. doc/clock_tree.png shows the clock nets of the same database over its placement (trunk
 nets in yellow, group and leaf nets in blue, macros in white outline), and doc/congestion.png its
@@ -24,7 +24,7 @@ global-route congestion (macros read 100% because they block met1 to met4).
 ## Status
 
 The RTL is frozen (specification section 16) with the outline below, fixed from now on. A later RTL
-change needs a reason from a report, a review finding or a failing test. Three changes have been made
+change needs a reason from a report, a review finding or a failing test. Nine changes have been made
 since the freeze. The held APB access is captured in clk_core (ris_apb_regs), so that the crossing from
 the bridge is register to register. Its reason is the slack report of run 007: setup -0.661 ns at ss on
 the crossing from apb_bridge.access_addr to registers.response_data, through the register decode under
@@ -40,89 +40,142 @@ endpoints from recovery.seq_rank to recovery.timer, through 24 gates and two buf
 is now abandoned one cycle after the state table takes the fault, and steps 2 and 3 see a change of
 pwr_good one cycle later (specification sections 4.3 and 6.1). The bench, coverage and mutant checks
 pass on the changed RTL with the same uncovered branches and the same surviving mutant as before, and
-runs 010 to 017 were built from it.
+runs 010 to 019 were built from it.
+
+Six later changes mend faults that bench cases showed at the ports of release 1.5's RTL. Each case
+failed on that RTL and passes on the mended one:
+
+| Change | Unit | Bench case (run) | Seen on release 1.5's RTL |
+|---|---|---|---|
+| A ready copy-back read and a ready copy-back write take the copy-back grant in turn | ris_egress | case_copyback_rate (copyback) | walk at 18.62% of the egress slots at D = 16 with a 104-cycle round trip |
+| The WINDOW_LIMIT count starts only for a running recovery | ris_recovery | case_abandon_at_hold (recovery) | the next recovery ends as a time-out as it starts, or in step 2 |
+| A fault in the cycle in which the sequencer takes a rank abandons the run | ris_recovery | case_fault_at_take (errors) | pwr_en[0] falls 21 cycles after a fault that killed the pair |
+| A REFRESH_RELEASE taken in the cycle of an abandon is not offered again | ris_recovery | case_abandon_at_release (recovery) | two REFRESH_RELEASE commands close one REFRESH_HOLD |
+| A fault in the last cycle of a pair restart holds back its end | ris_recovery | case_fault_at_pair_end (errors) | the pair enters IN_SERVICE with rank 1 unrecovered |
+| The APB response registers have no core reset and load only in the access cycle | ris_apb_regs | case_reset_in_answer (reset_core) | 18 of 84 accesses answered 0x00000000 without pslverr |
+
+The end of a pair restart now reads the faults of the running pair through a one-bit select on
+seq_rank. On the mended RTL control mutant 101 (the pair flag kept after a pair restart) survived the
+bench, so the errors run now kills the pair again at once after a pair restart and restarts it. The
+recovery run also holds a REFRESH_RELEASE at the scheduler and checks that the window stays open, and
+the latency run checks that the burst of a write to an idle queue leaves within six cycles (it leaves
+one cycle after its command). With these cases `make function` passes bench (16 of 16), coverage
+(99.66% of lines, 99.35% of branches) and mutants (29 of 30, and 20 of 20 control mutants with one
+equivalent), with the same surviving ingress reset mutant as before.
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
 | die | 2,872.24 um | 1,795.20 um | 5,156,245 um2 |
 | core | 2,852.00 um | 1,773.44 um | 5,057,851 um2 |
 
-Release 1.5 (commit 8305ba5) is not signed off. Every check of `signoff` passes on its layout, but one
-of the project's own checks (trunk) fails, so `make signoff` exits with an error, and the block is
-signed off only by one `make signoff` that passes. Release 1.5 is built from a clean checkout: run 017
-(runs/017-clean-checkout.rst) is one `make signoff` of commit 7cdb9ca with build/ empty, 110
-minutes, and its sign-off run printed
+Release 1.6 carries the six RTL repairs above, laid out again. It is not signed off: every check of
+`signoff` passes on its layout, but one of the project's own checks (trunk) fails, so `make signoff`
+exits with an error, and the block is signed off only by one `make signoff` that passes. Its layout
+comes from three runs:
 
-    SIGNOFF FAIL ris (not signed off): 27 passed; failed: electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+- Run 020 (runs/020-rtl-repair.rst) is one `make signoff` in a clean checkout of commit bce5028 with
+  build/ empty. Its sign-off run failed slack alone, by 0.0297 ns at ss on one endpoint (the queue
+  macro's read address addr1[0]), after the last functional round of the routed repair had re-routed
+  the nets that it resized. The run was stopped in its DRC check.
+- Run 021 (runs/021-read-clock-stage.rst) builds a new last stage of the routed repair on run 020's
+  database, in the same checkout brought to commit fe2a065: the stage delays the queue macro's read
+  clock by one clkbuf_2 (flow/eco_read_clock.tcl, specification section 11.6), and make rebuilt only
+  that stage, the fill stage and the GDS. Its sign-off run, with --record, printed
+  `SIGNOFF PASS ris: 28 passed` (record written), and the own checks passed
+  but trunk, with setup +0.0684 ns at ss and hold +0.0658 ns at ff.
+- Run 022, one `make signoff` in a second clean checkout (fbbc4b4, brought to fe2a065 at its
+  clock-tree stage, since that commit changes only the script of stage 5_7), wrote the placement,
+  clock-tree and global-route databases with the same MD5 as run 020. It was stopped in its detailed
+  route, since it could not finish before the release was written.
 
-Electrical failed only because nothing failed any more under the pending row ris:electrical, which
-then went, and record because the new placement moved three recorded figures by more than 2% (cell
-area, excepted endpoints, wire length). Every other check passed, with setup +0.0228 ns at ss and hold
-+0.0539 ns at ff. The release section below gives the record and release runs on the same build. The
-own trunk check fails (3,034 segments of 167 trunk nets off met4 and met5 or below double width, as
-the report then counted them): the clock trunks are not drawn on met4 and met5, and `make signoff`
-stops with an error on it.
 Every open item stands in signoff/pending with its figure. The table below gives each target of the
-specification against its measured result for release 1.5.
-
-Three flow changes made the clean build sign off, against run 015 (two SRAM address pins over 0.04 ns):
-the rows stop 5 um above and below each macro instead of 10 um, so the stacked address drivers stand
-nearer their pins (run 016); the buffers of the synthesized netlist go before global placement,
-since a synthesis buffer tree placed across the core cost run 016 -1.77 ns of setup at global route;
-and the routed repair finds the nets that it splits for slew by their odb names (run 017's record).
-The flow built the same clock-tree and global-route databases (same MD5) in a clean build of e9195d1,
-a trial checkout and run 017.
-
-The own transition and insertion reports now extract with sign-off's rules (maximum RC at ss, the
-kit's typical rules at tt, minimum RC at ff). On e9195d1's layout the transition report now fails at
-ss on the pin that sign-off read at 1.039 ns, where the report with the platform's pattern rules had
-passed. On run 017's layout the transition report passes at every corner, and the insertion report
-reads clk_core at 2.619 ns to 3.497 ns at ss (3.189 ns at most with the pattern rules).
-
-A trunk net is now every net of the clk_core and pclk trees that reaches no flip-flop, latch or macro
-clock pin (specification section 12.1). Run 017's layout has 480 of them, and the trunk report
-finds 13,136 of their segments off met4 and met5 or below double width. The flow can draw the trunk
-on met4 and met5 by script before the signal route (specification section 12.2), when make is given
-TRUNK_DRAWN=1. That stage is not yet complete: in run 018, its first trial on run 017's clock-tree
-database, it leaves 152 of 5,062 trunk pins without a connection, mostly where the drops of
-neighbouring nets close every row within reach (runs/018-drawn-trunk.rst). On an earlier drawing of
-the same trial the global router left the drawn nets alone without overflow, and the detailed router
-routed round them to no marker. Until a clean build signs off with the drawn trunk, the flow
-builds release 1.5's layout: run 019, one `make signoff` of a clean checkout of 3f627ae with the
-stage off, wrote every database up to final.odb with the same MD5 as run 017, printed `SIGNOFF PASS
-ris: 29 passed` with the record passing, and exited with an error on the trunk check
-(runs/019-clean-checkout.rst).
+specification against its measured result for release 1.6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Ingress burst rate | 100% | 100.00% | bench run workload |
 | Egress burst rate | 100% | 100.00% | bench run workload |
-| Idle-queue write latency | at most 6 cycles | 5 cycles | bench run latency |
+| Idle-queue write latency | at most 6 cycles | 5 cycles to the command, 6 to its burst | bench run latency |
 | Copy-back share of egress slots | at most 25% | 25.00% | bench run copyback |
-| Mutants caught (all, control) | 85%, 70% | 96.7% (29 of 30, one survivor), 100% (20 of 20, one equivalent) | run 017 record run, mutants.csv |
-| Line and branch coverage | 90%, 90% | 99.66%, 99.12% | run 017 record run |
-| Synthesized cells | 34,000 planned, 68,000 ceiling | 33,965 | run 017 record run |
-| Starting utilization, aspect ratio | 45%, 1.6:1 | 45.01% (run 007), aspect 1.6000, 2,872.24 x 1,795.20 um die | run 017, make utilization-report |
-| Routed utilization (cells, taps and macros) | at most 60% | 50.51% | run 017, make utilization-report |
-| Global-route overflow | 0 | 0 | run 017 global route log |
-| clk_core insertion delay, ss with derates | 4.0 ns (3.8 ns aim) | 2.619 ns to 3.497 ns (maximum-RC extraction) | run 019, make signoff |
-| Clock trunks on met4 and met5 at double width | every segment of the 480 trunk nets | 13,136 segments off | run 019, make signoff |
-| Transition violations against the grade limits | 0 | 0 at ss, tt and ff (sign-off's rules at each) | run 019, make signoff |
-| Scan shift through every chain | 8 chains | 8 of 8, 8,630 flops | run 017, make scan-sim |
-| Control outputs known after reset | all | 12 of 12 | run 017, make reset-sim |
-| Setup WNS, ss_100C_1v60 (func, shift) | not negative | +0.0228 ns, +5.938 ns in shift | run 017 record run |
-| Hold WNS, every corner (func, shift) | not negative | +0.0539 ns (func and shift, ff) | run 017 record run |
-| Register clock-pin slew at tt, clk_core port registers about the mean | 150 ps, 0.5 ns | clocks check passes (121 ps at tt; 0.341 ns at ss, 0.206 ns at tt, 0.130 ns at ff) | run 017 record run |
-| Slew at 1.0 ns and capacitance limits | 0 | 0 at every corner (worst SRAM address pin 0.0395 ns against 0.04 ns at ss) | run 017 record run |
-| Antenna ratio | 0 nets over | 0 (13,551 diodes placed) | run 017 record run |
-| Static IR drop per rail, from the met5 strap ends | 1.5% (block share of 3%) | 0.42% (7.52 mV VDD, 7.26 mV VSS), estimate | run 017 record run |
-| Router markers, DRC, LVS | 0 | 0, DRC pass, LVS pass | run 017 record run |
-| Signal wire on met5 | none | 0 nets | run 017, make layers-report |
+| Copy-back walk at D = 16, 104-cycle tap round trip | 25% of the egress slots | 25.01% | bench run copyback (case_copyback_rate) |
+| Mutants caught (all, control) | 85%, 70% | 96.7% (29 of 30, one survivor), 100% (20 of 20, one equivalent) | run 021 record run, mutants.csv |
+| Line and branch coverage | 90%, 90% | 99.66%, 99.35% | run 021 record run |
+| Synthesized cells | 34,000 planned, 68,000 ceiling | 34,101 | run 021 record run |
+| Starting utilization, aspect ratio | 45%, 1.6:1 | 45.01% (run 007), aspect 1.6000, 2,872.24 x 1,795.20 um die | run 021, make utilization-report |
+| Routed utilization (cells, taps and macros) | at most 60% | 50.48% | run 021, make utilization-report |
+| Global-route overflow | 0 | 0 | run 020 global route log |
+| clk_core insertion delay, ss with derates | 4.0 ns (3.8 ns aim) | 2.311 ns to 3.377 ns (maximum-RC extraction) | run 021, make insertion-report |
+| Clock trunks on met4 and met5 at double width | every segment of the 478 trunk nets | 12,641 segments off | run 021, make trunk-report |
+| Transition violations against the grade limits | 0 | 0 at ss, tt and ff (sign-off's rules at each) | run 021, make transition-report |
+| Scan shift through every chain | 8 chains | 8 of 8, 8,630 flops | run 021, make scan-sim |
+| Control outputs known after reset | all | 12 of 12 | run 021, make reset-sim |
+| Setup WNS, ss_100C_1v60 (func, shift) | not negative | +0.0684 ns, +6.147 ns in shift | run 021 record run |
+| Hold WNS, every corner (func, shift) | not negative | +0.0658 ns (func and shift, ff) | run 021 record run |
+| Register clock-pin slew at tt, clk_core port registers about the mean | 150 ps, 0.5 ns | clocks check passes (106 ps at tt; 0.361 ns at ss, 0.217 ns at tt, 0.137 ns at ff) | run 021 record run |
+| Slew at 1.0 ns and capacitance limits | 0 | 0 at every corner (worst SRAM address pin 0.0391 ns against 0.04 ns at ss) | run 021 record run |
+| Antenna ratio | 0 nets over | 0 (13,446 diodes placed) | run 021 record run |
+| Static IR drop per rail, from the met5 strap ends | 1.5% (block share of 3%) | 0.42% (7.48 mV VDD, 7.26 mV VSS), estimate | run 021 record run |
+| Router markers, DRC, LVS | 0 | 0, DRC pass, LVS pass | run 021 record run |
+| Signal wire on met5 | none | 0 nets | run 021, make layers-report |
 
-The bench, mutant and coverage rows come from run 017's record run, which passed bench (16 of 16),
+The bench, mutant and coverage rows come from run 021's record run, which passed bench (16 of 16),
 coverage and mutants on the released RTL. Every SRAM path figure rests on the kit's typical-only macro
 model and is an estimate. The pictures are made by `make picture` (flow/picture.tcl, then
 flow/shrink_picture.py).
+
+The clock trunks are still routed with the signals. A trunk net is every net of the clk_core and
+pclk trees that reaches no flip-flop, latch or macro clock pin (specification section 12.1). The
+flow can draw the trunk on met4 and met5 by script before the signal route (specification section
+12.2) when make is given TRUNK_DRAWN=1, but that stage left 152 of 5,062 trunk pins unconnected in
+its first trial on release 1.5's clock-tree database (runs/018-drawn-trunk.rst), and it stays off.
+
+## Release 1.6
+
+Release 1.6 is release 1.5's design with the six RTL repairs of the Status section and the read-clock
+stage of the routed repair. Its layout is built by runs 020 and 021 (runs/020-rtl-repair.rst,
+runs/021-read-clock-stage.rst): one `make signoff` in a clean checkout of commit bce5028 with build/
+empty, then `make gds` in the same checkout at commit fe2a065, which rebuilt only the read-clock
+stage, the fill stage and the GDS. Later commits change no input of the build: they hold the record,
+the documents and the pictures.
+
+On that build, `signoff run signoff/ris.toml --record -j 8 --out build/signoff/ris` wrote
+runs/signoff.csv and printed:
+
+    SIGNOFF PASS ris: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The own checks ran as make targets on the same build:
+
+    reset_x PASS  build/ris/1_synth.v: 12 control outputs known from release to 1720.000 ns (159 samples), 7 data outputs checked while qualified; compile 4 s, run 4 s
+    scan_shift PASS  build/ris/final.odb: 8 chains, 8630 flops, 1469 shift cycles at 50 ns; netlist 6 s, compile 25 s, run 125 s
+    trunk FAIL
+    transition PASS
+    insertion PASS
+    utilization PASS
+    layers PASS
+
+`make picture`, `make views` and `make integration-tables` ran on the same build (views in
+build/views, GDS read-back PASS with 167 masters and 437,696 instances); doc/integration.rst and the
+three pictures under doc/ come from it.
+
+What is closed since 1.5: the six RTL faults (each with its bench case) and the slack that the new
+layout missed by 0.0297 ns after its routed repair (run 020). What is open, each with a row in
+signoff/pending: the trunk segments off met4 and met5 or below double width (the own trunk report
+fails, so release 1.6 is not signed off), the surviving ingress reset mutant, and the diodes-only
+antenna repair (13,446 diodes). `signoff run --release` and a `make signoff` from a clean checkout of
+the release commit were not run: run 022, a clean build of the release flow, reproduced run 020's
+databases to the global route (same MD5) and was stopped there.
+
+To rebuild the release from a clean checkout:
+
+    make signoff              # grade, synthesis, layout to GDS, sign-off, own checks
+    make views                # hand-off views under build/views
+    make integration-tables   # tables of doc/integration.rst from the views and the sign-off run
+    make picture              # the three pictures under build/ris
+    signoff run signoff/ris.toml --release --out build/signoff/release
+
+The flow pins its thread counts (8, and 12 for the detailed route, the repair rounds and the
+read-clock stage; 4 for each one-corner port-slack session), and make signoff's own sign-off run
+compares the figures with runs/signoff.csv, which at the release commit holds run 021's.
 
 ## Release 1.5
 
@@ -483,7 +536,7 @@ design to the floorplan and scan targets. Other targets:
 | make place | scan swap, global placement, chain stitching, repair, detailed placement |
 | make cts | clock gate clones, clock trees, setup and hold repair, hold repair in shift mode |
 | make route | global route and repair, detailed route with the trunk rule, antenna repair on the routed wires; with TRUNK_DRAWN=1 the trunk is drawn first (build/ris/4_4_trunk.odb) |
-| make eco | four rounds of repair of the routed database, each on the extraction of the database before it and its one-corner SRAM write-port slacks: slew splits, sizing, SRAM write-clock delay, hold, a last round of shift-mode hold, and a route of the changed nets with antenna diodes (build/ris/5_3_eco.odb to 5_6_antennas.odb) |
+| make eco | four rounds of repair of the routed database, each on the extraction of the database before it and its one-corner SRAM write-port slacks: slew splits, sizing, SRAM write-clock delay, hold, a last round of shift-mode hold, and a route of the changed nets with antenna diodes (build/ris/5_3_eco.odb to 5_6_antennas.odb); then SRAM read-clock delay stages where a read port still misses setup (5_7_read_clock.odb) |
 | make gds | filler, build/ris/final.odb, final.def, final.v and final.gds |
 | make signoff | everything to GDS, then `signoff run signoff/ris.toml` and the project's own checks below |
 | make views | hand-off views under build/views: GDS read back in KLayout, LEF abstract, derated Liberty and SPEF for each corner, netlist, SDC of each mode and corner, port slacks under the SDC views, grade script, trunk report |
