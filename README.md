@@ -157,13 +157,18 @@ The own checks ran as make targets on the same build:
 build/views, GDS read-back PASS with 167 masters and 437,696 instances); doc/integration.rst and the
 three pictures under doc/ come from it.
 
+Release 1.6 is commit f1d4676. With the checkout at that commit, `signoff run signoff/ris.toml
+--release -j 12 --out build/signoff/release` on run 021's build printed (record passing):
+
+    SIGNOFF PASS ris: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 What is closed since 1.5: the six RTL faults (each with its bench case) and the slack that the new
 layout missed by 0.0297 ns after its routed repair (run 020). What is open, each with a row in
 signoff/pending: the trunk segments off met4 and met5 or below double width (the own trunk report
 fails, so release 1.6 is not signed off), the surviving ingress reset mutant, and the diodes-only
-antenna repair (13,446 diodes). `signoff run --release` and a `make signoff` from a clean checkout of
-the release commit were not run: run 022, a clean build of the release flow, reproduced run 020's
-databases to the global route (same MD5) and was stopped there.
+antenna repair (13,446 diodes). A `make signoff` from a clean checkout of the release commit was not
+run to the end: run 022, a clean build of the release flow, reproduced run 020's databases to the
+global route (same MD5) and was stopped there.
 
 To rebuild the release from a clean checkout:
 
